@@ -57,18 +57,20 @@ $(addsuffix -grt,$(LEVELS)): %-grt: $(BUILD)/%/results/5_1_grt.odb
 $(addsuffix -route,$(LEVELS)): %-route: $(BUILD)/%/results/5_route.odb
 $(addsuffix -final,$(LEVELS)): %-final: $(BUILD)/%/results/6_final.gds
 
-# ECO on the routed database, for the levels listed here: its repairs and
+# ECO on the routed database, for the levels listed here: its edits and
 # incremental routing, then the flow's final report and GDS in build/LEVEL/eco.
 # The signed-off database of such a level is build/LEVEL/eco/results/6_final.odb.
-# None is listed: on the walk the ECO mended the hold miss but left 40 slews
-# over the limit where there had been 11 (runs/ard_walk_route.rst).
-ECO_LEVELS :=
+# The walk is listed: its ECO upsizes the slow port drivers and adds two hold
+# buffers by name (flow/scripts/ard_walk_eco_targets.tcl), and its sign-off
+# passes on the result (runs/ard_walk_route.rst).
+ECO_LEVELS := ard_walk
 final_work = $(if $(filter $(1),$(ECO_LEVELS)),/eco)
 .PHONY: $(addsuffix -eco,$(ECO_LEVELS))
 
-$(BUILD)/%/eco/results/6_1_fill.odb: $(BUILD)/%/results/6_final.gds flow/scripts/eco.tcl
+$(BUILD)/%/eco/results/6_1_fill.odb: $(BUILD)/%/results/6_final.gds flow/scripts/eco.tcl flow/scripts/%_eco_targets.tcl
 	mkdir -p $(BUILD)/$*/eco/results
-	$(call orfs,$*) run ECO_RESULTS_DIR=$(BUILD)/$*/eco/results RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
+	$(call orfs,$*) run ECO_RESULTS_DIR=$(BUILD)/$*/eco/results LOG_DIR=$(BUILD)/$*/eco/logs REPORTS_DIR=$(BUILD)/$*/eco/reports \
+		RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 	cp $(BUILD)/$*/results/6_final.sdc $(BUILD)/$*/eco/results/6_1_fill.sdc
 	cp $(BUILD)/$*/results/5_route.sdc $(BUILD)/$*/eco/results/5_route.sdc
 

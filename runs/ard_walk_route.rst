@@ -21,18 +21,45 @@ The clock tree puts each bank's clock pin on its own buffer beside the pins, hun
 
 Every other check passed, structure too once the feature-word bits that no walk logic reads were listed under ``[[allow]]`` with their reasons (the zero fields of the formats, the kind bits of the edit slots and the beat bits of slots 2 to 4).
 
-An ECO on the routed database was tried on them (``make ard_walk-eco`` with ard_walk listed in ECO_LEVELS, flow/scripts/eco.tcl): slew and capacitance repair at the 20% margins of the global-route repair and hold repair at 10 ps, on the final extraction of each corner, then placement of only the new and resized cells, incremental global routing, detailed routing of the touched nets, fill, and the flow's final report and GDS. The repair found 88 slews within the margin and 49 hold endpoints under 10 ps, and added or moved 131 cells on 254 nets (at most 1.3 um of displacement). Detailed routing ended clean. Sign-off of the result passed hold, but 40 pins were then over the slew limit at SS, the worst 259 ps at the input of a buffer that the repair had inserted on a long wire, so the new wires ran longer than the repair's estimate::
+ECO on the routed database
+--------------------------
+
+The two misses were mended by an ECO on the routed database (``make ard_walk-eco``, flow/scripts/eco.tcl). Its first trial ran slew and capacitance repair at the 20% margins of the global-route repair and hold repair at 10 ps, on the final extraction of each corner, then placement of only the new and resized cells, incremental global routing, detailed routing of the touched nets, fill, and the flow's final report and GDS. The repair found 88 slews within the margin and 49 hold endpoints under 10 ps, and added or moved 131 cells on 254 nets (at most 1.3 um of displacement). Detailed routing ended clean. Sign-off of the result passed hold, but 40 pins were then over the slew limit at SS, the worst 259 ps at the input of a buffer that the repair had inserted on a long wire, so the new wires ran longer than the repair's estimate::
 
     FAIL  electrical   9 of 13 items passed, 595 s
             fail slew/func/SS: 40 pins over; worst place10493/A 0.2589 ns (at most 0.15), wire15288/Y 0.2554 ns (at most 0.15)
     PASS  slack        36 of 36 items passed, 597 s
 
-A second trial of the same stage with no margins (slew and capacitance margins 0, hold margin 2 ps) found the 11 slews and changed no cell, and found no hold miss at all, so nothing was routed and the trial was dropped. All 11 slews are at output ports (feat_ready and ten bits of beat_header, 150.3 to 166.2 ps), and the repair found them but changed none of their drivers. The flow's timing of the hold endpoint does not see the 3.3 ps that sign-off finds. The next round has to upsize those port buffers by name and add the hold buffer by hand (insert_buffer on the SI pin).
+A second trial of the same stage with no margins (slew and capacitance margins 0, hold margin 2 ps) found the 11 slews and changed no cell, and found no hold miss at all, so nothing was routed and the trial was dropped. All 11 slews are at output ports (feat_ready and ten bits of beat_header, 150.3 to 166.2 ps), and the repair found them but changed none of their drivers. The flow's timing of the hold endpoint does not see the 3.3 ps that sign-off finds.
 
-The walk's result stays the routed database before the ECO, whose two misses are listed in signoff/pending. The recorded run on it (``signoff run signoff/ard_walk.toml -j 3 --record``, 28 minutes) then ends::
+The round that is kept runs none of the flow's repairs. It makes only the edits that flow/scripts/ard_walk_eco_targets.tcl names, with their reasons. The drivers of the slow output ports become BUFx6f of their own Vt, and two BUFx2_ASAP7_75t_R go in series ahead of the SI pin. Every other cell is locked while the new and resized cells are legalized, the wires of their nets are removed, and incremental global routing, detailed routing, fill and global_connect follow. The flow's final report and GDS then run in build/ard_walk/eco, whose results are now the walk's database for sign-off.
 
-    SIGNOFF OPEN ard_walk (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
- The ECO stage stays in the flow with no level listed. A second round would have to repair on the routed wires of the new nets, or route them before the repair.
+The port buffers stand 50 to 60 um from their pins on the left edge, so most of each port's load is wire, and 3 fF more wire adds about 20 ps of slew. On sign-off's parasitics of the old wires, BUFx4f would bring the worst of the 11 ports to 145 ps and BUFx6f to 127 ps. A first pass upsized exactly the 11 ports that sign-off listed, which came down to 71 to 99 ps. The router then took two untouched neighbours in the bundle on longer paths (beat_header[28] from 10.7 to 14.1 fF of wire, 133 to 155 ps, and beat_header[42] from 134 to 152 ps), and electrical failed on them. The kept pass upsizes every output port over 125 ps in either sign-off run, which is feat_ready, beat_data[102] and 23 bits of beat_header. The worst port after it is beat_header[59] at 121.9 ps, whose driver was not changed.
+
+One BUFx2 adds 13.7 ps at FF and would have left the hold endpoint at +6 ps. Flat timing at the top reads a block's hold 4 to 6 ps worse than the block alone, so we put in two. On sign-off's parasitics and constraints the endpoint is now at +20.0 ps at FF, with +242 ps of setup at SS. The walk's worst hold stays lane_marks[7] at +4.5 ps at FF, as it was before the ECO.
+
+The kept pass, from build/ard_walk/eco/logs/eco.log::
+
+    [INFO FLW-0974] ECO: feat_ready driver output641 BUFx3_ASAP7_75t_R to BUFx6f_ASAP7_75t_R.
+    [INFO FLW-0975] ECO: 2 BUFx2_ASAP7_75t_R ahead of u_crossbar.candidates[0][157]$_SDFF_PN0_/SI.
+    max displacement            0.9 u
+    [INFO FLW-0970] ECO: 27 new, resized or moved cells, 53 nets to route again.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Detailed routing went from 143 violations after its first pass to none after the fourth, in 30 minutes on 4 threads, and no pin lost its access (no DRT-1231). The whole stage, with the final report and GDS, took 42 minutes. ``signoff run signoff/ard_walk.toml -j 3 --out build/signoff_walk_eco`` on the result passed every check and failed only on the four rows of signoff/pending, which it asked us to remove (45 minutes)::
+
+    FAIL  electrical   13 of 15 items passed, 572 s
+            fail pending/slew/func/SS: nothing fails under the pending row ard_walk:electrical:slew/func/SS: remove the row
+    FAIL  slack        36 of 38 items passed, 573 s
+            fail pending/hold/func/FF: nothing fails under the pending row ard_walk:slack:hold/func/FF: remove the row
+
+With the rows removed, the recorded run (``signoff run signoff/ard_walk.toml -j 3 --record``) ends::
+
+    PASS  electrical   13 of 13 items passed, 522 s
+    PASS  slack        36 of 36 items passed, 523 s
+    SIGNOFF PASS ard_walk: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 42 minutes and wrote the walk's row of runs/signoff.csv.
 
 .. image:: ard_walk_routed.png
 
@@ -40,35 +67,40 @@ The walk's result stays the routed database before the ECO, whose two misses are
    :header-rows: 1
 
    * - figure
-     - routed (the walk's result)
-     - after the ECO (not kept)
+     - routed
+     - after the ECO (the walk's result)
    * - setup WNS at SS, sign-off (ps)
      - +165.3
-     - +127.3 in the flow's final report
+     - +165.2
    * - hold WNS at FF, sign-off (ps)
      - -3.3 (one endpoint)
-     - passes
+     - +4.5 (lane_marks[7], unchanged), the mended endpoint +20.0
    * - slew misses at SS
      - 11, worst 166 ps
-     - 40, worst 259 ps
+     - 0, worst 121.9 ps
+   * - cell area (um2)
+     - 4,110.1
+     - 4,112.0
    * - IR drop, VDD (mV, % of 0.7 V)
      - 2.3, 0.32%
-     - not run
+     - 2.3, 0.32%
    * - power at TT, workload (mW)
      - 29.47
-     - not run
+     - 29.48
    * - hold buffers (share of cell area), measure_level.sh
      - 1,393 (2.47%)
-     - not measured
+     - 1,393 (2.47%), without the two eco_hold buffers, which its hold<N> pattern does not match
    * - SLVT cells
      - 15.8%
-     - not measured
+     - 15.8%
    * - utilization, cells, taps and macros over the core
      - 47.3%
-     - not measured
+     - 47.4%
    * - clock latency and skew, sign-off (ps)
      - 378, 69
-     - not measured
+     - 378, 69
    * - port register insertion mean and skew at SS / FF, measure_level.sh (ps)
      - 392, 47 / 217, 45
-     - not measured
+     - 393, 47 / 218, 44
+
+The routed abstract and timing views in build/ard_walk/routed were not written again from the ECO database, so the top still reads the walk from before the ECO until they are, and the top's flat timing was not rerun. The picture is of the routed database before the ECO, which differs only in 27 cells and the wires around them.

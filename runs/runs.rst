@@ -197,6 +197,15 @@ Each row starts from the placed database above and runs on 4 threads. Trials of 
      - 0
      - not measured
      - ard_walk_route.rst
+   * - ard_walk 3, targeted ECO
+     - GDS and sign-off, 25 port drivers upsized and two hold buffers on the routed walk, signed off
+     - +165.2
+     - 0
+     - +4.5
+     - not run
+     - 0
+     - 4,112.0
+     - ard_walk_route.rst
 
 The top's runs after placement start from the placement of run G in koshi_ard_route.rst (frozen RTL, scan chains stitched, routed partition views), on 4 threads for the tree and the global route.
 

@@ -14,15 +14,15 @@ ard_lane,timed_endpoints,5462
 ard_lane,wire_length_um,50015.6
 ard_walk,bench_walk_gap_cycles,0
 ard_walk,bench_walk_latency_cycles,8
-ard_walk,cell_area_um2,4110.12
+ard_walk,cell_area_um2,4111.95
 ard_walk,core_area_um2,14783.9
 ard_walk,die_area_um2,15139.3
 ard_walk,excepted_endpoints,0
 ard_walk,exceptions,2
-ard_walk,hold_slack_ns,-0.003327
+ard_walk,hold_slack_ns,0.004536
 ard_walk,period_ns,1.111
-ard_walk,power_mw,29.4745
-ard_walk,setup_slack_ns,0.165327
+ard_walk,power_mw,29.4756
+ard_walk,setup_slack_ns,0.16524
 ard_walk,synth_cells,31103
 ard_walk,timed_endpoints,19225
-ard_walk,wire_length_um,218565
+ard_walk,wire_length_um,218587

@@ -3,8 +3,8 @@ design = "designs/ard_walk.json"
 
 [files]
 synth = "build/ard_walk/synth.v"
-odb = "build/ard_walk/results/6_final.odb"
-gds = "build/ard_walk/results/6_final.gds"
+odb = "build/ard_walk/eco/results/6_final.odb"
+gds = "build/ard_walk/eco/results/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,5 +1,5 @@
-# ECO on the routed database: slew, capacitance and hold repair on the extracted parasitics,
-# then incremental routing. Writes ECO_RESULTS_DIR/6_1_fill.odb for the flow's final report and GDS.
+# ECO on the routed database: the level's own edits from flow/scripts/LEVEL_eco_targets.tcl, then
+# incremental routing. Writes ECO_RESULTS_DIR/6_1_fill.odb for the flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -14,6 +14,10 @@ set_propagated_clock [all_clocks]
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
+# The flow's repairs stay out, because on this database they moved more than they mended.
+# Sign-off names the ports and pins, and only their cells are changed.
+source $::env(PROJECT_DIR)/flow/scripts/$::env(DESIGN_NAME)_eco_targets.tcl
+
 # Cells before the ECO
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -23,11 +27,31 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Repairs
-# The margins match those of the repair at global route. Slew is repaired first, because a
-# resized driver changes the hold of the paths behind it.
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Port drivers, upsized within their Vt
+foreach port $eco_slow_ports {
+  set driver ""
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver eq "" || ![regexp {^BUFx[0-9]+f?(_ASAP7_75t_[RLS])$} [[$driver getMaster] getName] -> suffix] } {
+    utl::error FLW 973 "ECO: $port is not driven by a buffer."
+  }
+  set old [[$driver getMaster] getName]
+  replace_cell [$driver getName] $eco_port_buffer$suffix
+  utl::info FLW 974 "ECO: $port driver [$driver getName] $old to $eco_port_buffer$suffix."
+}
+
+# Hold buffers, in series ahead of each pin
+foreach {pin count} $eco_hold_pins {
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+  }
+  utl::info FLW 975 "ECO: $count $eco_hold_buffer ahead of $pin."
+  report_checks -path_delay min_max -through [get_pins $pin] -format end
+}
+report_check_types -max_slew -max_capacitance -violators
 
 # Placement of new and resized cells. Every other cell is locked, so that only their
 # neighbourhood is disturbed.
