@@ -216,8 +216,8 @@ After the first synthesis the outlines were resized from the real cell areas at 
      - 55.026 x 275.13
      - 45.7%
    * - top
-     - 134.352 x 302.94
-     - 89.5%, partitions counted as macros
+     - 134.352 x 333.078
+     - 80.5%, partitions counted as macros
 
 RTL freeze
 ^^^^^^^^^^
@@ -227,36 +227,35 @@ The RTL is frozen as of the commit that adds this section. Its last changes came
 Die and channels
 ^^^^^^^^^^^^^^^^
 
-The four lanes are stacked on the west side with ``u_lane0`` at the south, and the walk spans the east side. Partitions are placed on a 0.192 um grid (three M6 pitches and four M4 pitches), so that their pins and reserved M6 tracks fall on the top's tracks. With lanes 59.94 um tall, a lane pitch of 374 x 0.192 = 71.81 um gives channels of 11.87 um, the widest on that grid that stays within 12 um. The spine between the lane column and the walk is 11.86 um for the same reason. The partitions keep about 5 um from the die edge, which leaves room for the top's edge pins and their first cells outside the partition outlines.
+The four lanes are stacked on the west side with ``u_lane0`` at the south, and the walk spans the east side. Partitions are placed on a 0.192 um grid (three M6 pitches and four M4 pitches), so that their pins and reserved M6 tracks fall on the top's tracks. With lanes 59.94 um tall, a lane pitch of 374 x 0.192 = 71.81 um gives channels of 11.87 um, the widest on that grid that stays within 12 um. The spine between the lane column and the walk is 11.99 um. These are the only channels between partitions.
+
+Two strips run along the core's south and north edges, between the partitions and the core edge. The south strip (11.93 um) holds the clock divider, the resets and the scan ends. The north strip (41.83 um) holds the packer, the register file and the ``m_axis_`` pins. The first layout put the packer in the spine beside the walk's ``beat_`` pins, as planned, with the output stream crossing the walk on the reserved M6 tracks. Its global route kept 599 overflowed gcells after the clock tree, 311 of them in the spine and 173 over the walk. The packer turned out to be 2,670 um² of cells after placement (its cone of logic from ``beat_`` to ``m_axis_``), about four fifths of the spine's rows, so it spread the length of the spine and left no room for the buses that run north and south there. In the north strip it sits beside its output pins, and the output stream no longer crosses the walk. Only the 290 ``beat_`` nets run north, from the walk's west edge up the spine and over the lanes on M7.
 
 .. list-table::
    :header-rows: 1
 
-   * - instance
+   * - instance or area
      - origin (um)
-     - outline (um)
-   * - ``u_lane0``
-     - 4.992, 4.992
-     - 120.042 x 59.94
-   * - ``u_lane1``
-     - 4.992, 76.800
-     - 120.042 x 59.94
-   * - ``u_lane2``
-     - 4.992, 148.608
-     - 120.042 x 59.94
-   * - ``u_lane3``
-     - 4.992, 220.416
-     - 120.042 x 59.94
+     - size (um)
+   * - ``u_lane0`` to ``u_lane3``
+     - 1.944, 13.824 + k x 71.808
+     - 63.45 x 59.94
    * - ``u_walk``
-     - 136.896, 4.992
-     - 45.522 x 275.40
+     - 77.382, 13.824
+     - 55.026 x 275.13
+   * - south strip
+     - 1.944, 1.89
+     - 130.464 x 11.934
+   * - north strip
+     - 1.944, 289.188
+     - 130.464 x 41.832
    * - die
      - 0, 0
-     - 187.392 x 285.312
+     - 134.352 x 333.078
 
-The top's cells take about 10,000 x 0.14 = 1,400 um². The three lane channels (3 x 120.04 x 11.87 = 4,274 um²) and the spine (11.86 x 275.40 = 3,266 um²) give it 7,540 um², so its cells fill under a fifth of that area and leave the rest to the buses that cross it. The input registers and the dealer sit in the middle channel (between lanes 1 and 2), where the ``s_axis_`` pins enter. The register file sits in the northern channel with the ``s_axil_`` pins, and clocks, resets and scan in the southern channel. The merge and the packer sit in the spine beside the walk's ``feat_`` and ``beat_`` pins.
+The top's cells took 4,234 um² after synthesis and scan (28,752 cells), three times the 1,400 um² of the first estimate. The strips, the channels and the spine hold about 12,570 um² of rows, so they start at about 34% and leave the rest to the buses. The input registers and the dealer sit in the middle channel (between lanes 1 and 2), where the ``s_axis_`` pins enter, and the merge in the spine beside the walk's ``feat_`` pins.
 
-The spine is busiest beside lanes 1 and 2, where it carries the ``in_`` and ``feat_`` buses of the outer lane (67 + 66 nets) and its configuration, status, reset and scan wires, about 150 nets running north and south. Its 11.86 um hold 329 M3, 247 M5 and 185 M7 tracks, so these nets take about a fifth of them. The middle channel takes the 132 ``s_axis_`` pins on alternate M4 and M6 tracks, which offer 123 + 92 = 215 places.
+The spine is busiest beside lanes 1 and 2, where it carries the ``in_`` and ``feat_`` buses of the outer lane (67 + 66 nets) and its configuration, status, reset and scan wires, about 150 nets running north and south. Its 11.99 um hold 333 M3, 250 M5 and 187 M7 tracks, so these nets take about a fifth of them. The middle channel takes the 132 ``s_axis_`` pins on alternate M4 and M6 tracks, which offer 123 + 92 = 215 places.
 
 Macros
 ^^^^^^
@@ -300,8 +299,8 @@ Pins on the east and west edges are on horizontal layers.
      - M4
      - clock, resets, scan, test and ``reg_phase`` (30)
    * - top
-     - east
-     - M6
+     - east, north strip
+     - M4, M6
      - ``m_axis_`` (291)
 
 At two M4 pitches a pin, the lane's pins take 14.3 um of its 60 um edge and the walk's 82.8 um of its 275 um edge.
@@ -311,7 +310,7 @@ Routing layers and the M6 reservation
 
 Partitions route signals on M1 to M6. Every third M6 track over a partition is blocked for the partition's router and left to the top, except where one of its M6 straps covers it. The top routes signals on M1 to M7, with M7 (vertical) for its north-south wiring in the spine and the reserved M6 tracks for its east-west buses over the partitions. M8 and M9 carry power only.
 
-The main user of the reservation is the output stream (Design review, DR8). Its 291 nets (256 data, 32 keep, valid, last and ready) run from the packer in the spine over the walk to the east pins, and M6 is the top's only horizontal signal layer there. Over the walk's 275.40 um there are 4,309 M6 tracks at 0.064 um, 1,437 of them reserved, and 1,227 once the tracks under the walk's M6 straps are taken off (about 24 in each 5.4 um strap pitch). The 291 nets use a quarter of these, about 65 um of the walk's height, and the east pins spread over that height beside the packer. Buffers cannot stand over the walk, but the crossing is short, and 50 um of M6 adds only about 2 ps of wire delay.
+The output stream was planned to cross the walk on the reserved M6 tracks (Design review, DR8). With the packer in the north strip it leaves from the east edge of that strip on M4 and M6 instead, and the reservation carries the top's other east-west wires over the partitions.
 
 Taps
 ^^^^

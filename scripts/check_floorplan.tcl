@@ -254,11 +254,12 @@ switch $level {
     }
     set south [expr {[[[lindex $lanes 0 1] getBBox] yMin] - [$core yMin]}]
     set north [expr {[$core yMax] - [[[lindex $lanes end 1] getBBox] yMax]}]
+    # The edge strips lie between a partition and the core edge, so the channel limit does not bind them
     foreach {name width} [list south $south north $north] {
-      if { $width > $limit || $width < 0 } {
-        fail "$name channel is [microns $width] um"
+      if { $width < 0 } {
+        fail "$name strip is [microns $width] um"
       } else {
-        pass "$name channel is [microns $width] um"
+        pass "$name strip is [microns $width] um"
       }
     }
     set spine [expr {[[$walk getBBox] xMin] - [tcl::mathfunc::max {*}[lmap entry $lanes {[[lindex $entry 1] getBBox] xMax}]]}]
@@ -524,14 +525,14 @@ if { $misplaced == 0 } {
   fail "$misplaced pins off their planned edges in all"
 }
 
-# Top: the input stream at the middle channel, the output stream on reserved M6 tracks
+# Top: the input stream at the middle channel, the output stream on the east edge of the north strip
 if { $level eq "koshi_ard" } {
   set channel_low [[[lindex $lanes 1 1] getBBox] yMax]
   set channel_high [[[lindex $lanes 2 1] getBBox] yMin]
-  set m6 [$tech findLayer M6]
-  set tracks [[$block findTrackGrid $m6] getGridY]
+  set strip_low [[[lindex $lanes end 1] getBBox] yMax]
+  set die_east [[$block getDieArea] xMax]
   set off_channel 0
-  set off_track 0
+  set off_strip 0
   foreach port [$block getBTerms] {
     set box [$port getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -539,10 +540,9 @@ if { $level eq "koshi_ard" } {
       incr off_channel
     }
     if { [string match m_axis_* [$port getName]] } {
-      set layer [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer]
-      set index [lsearch -exact -integer $tracks $middle]
-      if { $layer ne $m6 || $index < 0 || $index % 3 != 0 } {
-        incr off_track
+      set layer [[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getTechLayer] getName]
+      if { $layer ni {M4 M6} || $middle < $strip_low || $middle > [$core yMax] || [$box xMax] != $die_east } {
+        incr off_strip
       }
     }
   }
@@ -551,10 +551,10 @@ if { $level eq "koshi_ard" } {
   } else {
     pass "s_axis_ pins within the middle lane channel"
   }
-  if { $off_track } {
-    fail "$off_track m_axis_ pins off the reserved M6 tracks"
+  if { $off_strip } {
+    fail "$off_strip m_axis_ pins off the east edge of the north strip"
   } else {
-    pass "m_axis_ pins on reserved M6 tracks"
+    pass "m_axis_ pins on the east edge of the north strip"
   }
 }
 

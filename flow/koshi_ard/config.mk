@@ -37,12 +37,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_fast.lib)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_typ.lib)
 
 # Floorplan: four lanes stacked on the west edge with 11.868 um channels, a
-# 11.988 um spine and the walk on the east edge. Channels of 11.934 um (south)
-# and 11.862 um (north) along the core's edges hold the clock, reset and scan
-# logic and the register file. Rows exist only in the channels, and the die
-# adds 1.9 um all round for the pins.
-export DIE_AREA = 0 0 134.352 302.94
-export CORE_AREA = 1.944 1.89 132.408 301.05
+# 11.988 um spine and the walk on the east edge. A strip of 11.934 um along
+# the south edge holds the clock, reset and scan logic. The north strip is
+# 42 um deep and holds the packer, the register file and the m_axis_ pins,
+# because the packer did not fit the spine beside the merge (global route
+# overflowed there and over the walk). Rows exist only in the channels and
+# strips, and the die adds 1.9 um all round for the pins.
+export DIE_AREA = 0 0 134.352 333.078
+export CORE_AREA = 1.944 1.89 132.408 331.188
+export SOUTH_STRIP = 11.934
 export CHANNEL_WIDTH_LIMIT = 12
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
@@ -79,13 +82,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
-# Global route. Over the walk only the reserved M6 tracks run east-west, and
-# the m_axis_ bus with the nets beside it overflows there (273 gcells after
-# 25 rounds). The router keeps its result with that overflow after 5 rounds,
-# and detailed routing, held to 12 rounds, takes what it can.
+# Global route, after the clock nets' non-default rules are cleared
+# (top_route_setup.tcl). The first floorplan, with the packer in the spine,
+# overflowed over the walk and in the spine and never converged; this one
+# must route without overflow, so the router stops on it.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_setup.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 12
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Final report: M8 and M9 resistance, then timing of each corner on its own parasitics
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl

@@ -23,23 +23,27 @@ set lane_height [$lane_master getHeight]
 set walk_width [$walk_master getWidth]
 set walk_height [$walk_master getHeight]
 
-# Lanes stand at the widest channel the limit allows, the walk beside them,
-# and the core keeps a channel of its own along the north and south edges. A
-# partition stands on a multiple of three M6 pitches, so that its reserved
-# tracks (every third from its own origin) are tracks of the top as well.
+# Lanes stand at the widest channel the limit allows, the walk beside them.
+# The south strip keeps its planned depth, and the north strip takes the rest
+# of the core. A partition stands on a multiple of three M6 pitches, so that
+# its reserved tracks (every third from its own origin) are tracks of the top
+# as well.
 set limit [ord::microns_to_dbu $::env(CHANNEL_WIDTH_LIMIT)]
 set grid [expr {3 * [[[ord::get_db_tech] findLayer M6] getPitchY]}]
 set step [expr {($lane_height + $limit) / $grid * $grid}]
 set channel [expr {$step - $lane_height}]
 set column [expr {3 * $step + $lane_height}]
-set bottom [expr {([$core yMin] + ([$core dy] - $column) / 2 + $grid / 2) / $grid * $grid}]
+set bottom [expr {([$core yMin] + [ord::microns_to_dbu $::env(SOUTH_STRIP)] + $grid - 1) / $grid * $grid}]
 set south [expr {$bottom - [$core yMin]}]
 set north [expr {[$core yMax] - $bottom - $column}]
 set spine [expr {[$core dx] - [$lane_master getWidth] - $walk_width}]
-foreach {name width} [list south $south north $north spine $spine] {
+foreach {name width} [list "lane channel" $channel spine $spine] {
   if { $width < 0 || $width > $limit } {
-    utl::error FLW 961 "the $name channel is [ord::dbu_to_microns $width] um wide"
+    utl::error FLW 961 "the $name is [ord::dbu_to_microns $width] um wide"
   }
+}
+if { $north < 0 } {
+  utl::error FLW 966 "the lane column does not fit the core"
 }
 if { $walk_height > $column } {
   utl::error FLW 962 "the walk is taller than the lane column"
@@ -113,5 +117,6 @@ foreach inst [$block getInsts] {
   odb::dbObstruction_create $block $m6 [$box xMin] $bottom [$box xMax] [$box yMax]
 }
 utl::info FLW 964 "Opened $opened reserved M6 tracks over the partitions."
-utl::info FLW 963 "Channels: lanes [ord::dbu_to_microns $channel], south [ord::dbu_to_microns $south],\
-  north [ord::dbu_to_microns $north] and spine [ord::dbu_to_microns $spine] um."
+utl::info FLW 963 "Channels: lanes [ord::dbu_to_microns $channel] and spine [ord::dbu_to_microns $spine] um;\
+  strips: south [ord::dbu_to_microns $south] and north [ord::dbu_to_microns $north] um."
+

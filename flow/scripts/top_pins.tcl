@@ -2,7 +2,7 @@
 #   s_axis_ on the west edge at the middle lane channel (input registers and dealer)
 #   s_axil_ on the north edge over the lanes (register file in the northern channel)
 #   clocks, resets, reg_phase and scan on the south edge over the lanes
-#   m_axis_ on the east edge, on the reserved M6 tracks that cross the walk
+#   m_axis_ on the east edge of the north strip, where the packer sits
 # Pins on the east and west edges are on horizontal layers, those on the north
 # and south edges on M7, which is free over the partitions.
 
@@ -103,42 +103,21 @@ set test_names [concat clk_core rst_core_n rst_reg_n reg_phase scan_en test_mode
   [natural_names scan_in*] [natural_names scan_out*]]
 place_run $test_names M7 $m7_tracks $centre 2 south
 
-# Output stream: the M6 tracks left open over the walk (top_partitions.tcl),
-# centred on the walk's beat pins
-set m6 [$tech findLayer M6]
-set walk_box [$walk getBBox]
-set blocked {}
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if { [$box getTechLayer] eq $m6 && [$box xMin] < [$walk_box xMax] && [$box xMax] > [$walk_box xMin] } {
-    lappend blocked [list [$box yMin] [$box yMax]]
+# Output stream: M4 and M6 in turn on the east edge of the north strip, beside the packer
+set core [$block getCoreArea]
+set strip_low [[[lindex $lanes end] getBBox] yMax]
+set strip_high [$core yMax]
+set centre [expr {($strip_low + $strip_high) / 2}]
+set m4_names {}
+set m6_names {}
+foreach name [natural_names m_axis_*] {
+  if { [llength $m4_names] == [llength $m6_names] } {
+    lappend m4_names $name
+  } else {
+    lappend m6_names $name
   }
 }
-set beat_low [$walk_box yMax]
-set beat_high [$walk_box yMin]
-foreach mterm [[$walk getMaster] getMTerms] {
-  if { [string match beat_* [$mterm getName]] } {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set beat_low [expr {min($beat_low, [$box yMin] + [$walk_box yMin])}]
-        set beat_high [expr {max($beat_high, [$box yMax] + [$walk_box yMin])}]
-      }
-    }
-  }
-}
-set clear {}
-foreach y [tracks_within M6 [$walk_box yMin] [$walk_box yMax]] {
-  set free 1
-  foreach span $blocked {
-    if { $y >= [lindex $span 0] && $y <= [lindex $span 1] } {
-      set free 0
-      break
-    }
-  }
-  if { $free } {
-    lappend clear $y
-  }
-}
-place_run [natural_names m_axis_*] M6 $clear [expr {($beat_low + $beat_high) / 2}] 1 east
+place_run $m4_names M4 [tracks_within M4 $strip_low $strip_high] $centre 2 east
+place_run $m6_names M6 [tracks_within M6 $strip_low $strip_high] $centre 2 east
 
-utl::info FLW 965 "Placed [llength [$block getBTerms]] top pins, m_axis_ on [llength $clear] clear tracks over the walk."
+utl::info FLW 965 "Placed [llength [$block getBTerms]] top pins, m_axis_ on the east edge of the north strip."
