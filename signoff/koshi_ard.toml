@@ -30,7 +30,7 @@ lib = { slow = "build/ard_lane/routed/ard_lane_slow.lib", typical = "build/ard_l
 [[macro]]
 name = "ard_walk"
 lef = "build/ard_walk/routed/ard_walk.lef"
-gds = "build/ard_walk/results/6_final.gds"
+gds = "build/ard_walk/eco/results/6_final.gds"
 lib = { slow = "build/ard_walk/routed/ard_walk_slow.lib", typical = "build/ard_walk/routed/ard_walk_typ.lib", fast = "build/ard_walk/routed/ard_walk_fast.lib" }
 
 [[mode]]

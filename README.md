@@ -6,7 +6,7 @@ koshi-ard is the aligned-read decoder of a genomic storage card controller. Comp
 
 ![The routed lane](runs/ard_lane_routed.png)
 
-The design is not signed off. The lane is routed and signed off (SIGNOFF PASS). The reference walk is routed, and its sign-off fails only on 11 slews of its edge pins at SS (worst 166 ps against 150 ps) and one hold endpoint at FF (-3.3 ps), listed in signoff/pending. The top is placed on the routed partitions with its own scan chains spliced into theirs, its clock tree is built with clk_reg balanced by its divider, but its global route overflows (599 gcells, over the walk and in the 12 um spine), so it is not routed yet (runs/koshi_ard_route.rst). The RTL is frozen (doc/plan.rst, "RTL freeze").
+The design is not signed off. The lane and the reference walk are routed and signed off (SIGNOFF PASS), the walk after a scripted ECO on its routed database that upsized 25 edge-pin drivers and added two hold buffers (runs/ard_walk_route.rst). The top is placed on the routed partitions with its own scan chains spliced into theirs, its clock tree is built with clk_reg balanced by its divider, but its global route overflows (599 gcells, over the walk and in the 12 um spine), so it is not routed yet (runs/koshi_ard_route.rst). The RTL is frozen (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
@@ -14,9 +14,9 @@ Figures name the record in runs/ that holds them. Sign-off figures are those of 
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS at SS, sign-off: lane +34.9 ps, walk +165.3 ps; top -20.5 ps after the clock tree, on placement parasitics | runs/ard_lane_route.rst (run 3), runs/ard_walk_route.rst, runs/koshi_ard_route.rst |
-| hold | no negative slack at SS and FF, both modes | lane +7.2 ps, walk -3.3 ps (one endpoint, open); top -43.4 ps after the clock tree | as above |
-| max transition | 150 ps data, 110 ps clock | lane met; walk 11 pins over at SS (open); top not routed | sign-off electrical |
+| core clock | 900 MHz (1.111 ns) at SS, 5% OCV, 33 ps setup uncertainty | setup WNS at SS, sign-off: lane +34.9 ps, walk +165.2 ps; top -20.5 ps after the clock tree, on placement parasitics | runs/ard_lane_route.rst (run 3), runs/ard_walk_route.rst, runs/koshi_ard_route.rst |
+| hold | no negative slack at SS and FF, both modes | lane +7.2 ps, walk +4.5 ps; top -43.4 ps after the clock tree | as above |
+| max transition | 150 ps data, 110 ps clock | lane and walk met (walk worst 121.9 ps after its ECO); top not routed | sign-off electrical |
 | static IR drop | 3% a rail, split 2% top and 1% each partition | lane 0.51%, walk 0.32% of 0.7 V at TT; top not run | sign-off ir |
 | lane decode rate | end of block exactly 6 + bins + byte renormalizations + 2 x group changes cycles after its header | `lane_excess_cycles` 0 | lane bench |
 | walk latency | at most 11 cycles from header to first beat | `walk_latency_cycles` 8 | walk bench |
