@@ -312,6 +312,8 @@ Partitions route signals on M1 to M6. Every third M6 track over a partition is b
 
 The output stream was planned to cross the walk on the reserved M6 tracks (Design review, DR8). With the packer in the north strip it leaves from the east edge of that strip on M4 and M6 instead, and the reservation carries the top's other east-west wires over the partitions.
 
+The top draws the reservation as M6 obstructions over each partition with an opening at every reserved track. For the global router these are wide bands between the openings. M6's spacing table asks 0.072 um next to a shape wider than 0.033 um, against 0.032 um between min-width wires, so for the detailed router each track that a partition may use is blocked by a shape of one wire's width instead, which is the spacing that the partition's own wires will see in the layout.
+
 Taps
 ^^^^
 

@@ -32,6 +32,7 @@ $(BUILD)/%/results/4_cts.odb: $(BUILD)/%/results/3_5_place_dp.odb \
 
 $(BUILD)/koshi_ard/results/4_cts.odb: flow/scripts/top_post_cts.tcl
 $(BUILD)/koshi_ard/results/5_1_grt.odb: flow/scripts/top_route_setup.tcl
+$(BUILD)/koshi_ard/results/5_route.odb: flow/scripts/top_detail_route_setup.tcl
 
 # Global route
 $(BUILD)/%/results/5_1_grt.odb: $(BUILD)/%/results/4_cts.odb flow/scripts/route_margins.tcl

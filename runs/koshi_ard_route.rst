@@ -1,76 +1,101 @@
 koshi_ard clock tree and routing
 ================================
 
-The top is taken again from synthesis with the frozen RTL (28,752 cells of its own), on the routed views of the partitions (build/ard_lane/routed, build/ard_walk/routed, each Liberty view written in a session of its own corner). ``make koshi_ard-place`` runs on 3 threads, the clock tree and global route on 4, detailed routing and the final stages on 8.
+The top is built from synthesis with the frozen RTL (28,752 cells of its own) on the routed views of the partitions (build/ard_lane/routed, build/ard_walk/routed, each Liberty view written in a session of its own corner). ``make koshi_ard-place`` runs on 3 threads, the clock tree and global route on 4, detailed routing and the final stages on 8. Run H is the second floorplan. The first one (run G, at the end of this record) overflowed in global route.
 
-Placement and scan
+Floorplan of run H
 ------------------
 
-The scan stitch now follows the string of port and repair buffers between each scan_out port and its partition's scan_out pin, which stopped it before (FLW-0917), and splices the top's 5,296 flops into the 12 partition chains::
+Run G's global route overflowed in the spine (311 gcells) and over the walk (173), because the packer, 2,670 um² of cells from the walk's ``beat_`` pins to the ``m_axis_`` pins, had spread the length of the 12 um spine, and its 291 output nets had to cross the walk on the reserved M6 tracks. Run H gives the core a 41.8 um strip along its north edge, above the lane column and the walk, and puts the ``m_axis_`` pins on the east edge of that strip on M4 and M6 (flow/scripts/top_pins.tcl). The placer then takes the packer into the strip by itself. The die grows from 134.352 x 302.94 to 134.352 x 333.078 um, and the channels between partitions stay at 11.868 um (lanes) and 11.988 um (spine). The plan's "Die and channels" gives the new outline.
 
-    [INFO FLW-0919] scan stitch: 5296 own flops of koshi_ard in 12 chains of 1062, 1062, 1062, 1062, 1061, 1061, 1061, 1061, 1061, 1061, 1061, 1061
+A first trial of run H also fenced the packer's cells into the strip with a placement region. The global placer diverged on it (overflow 0.94 and rising after 2,200 iterations), so the region was dropped.
 
-Placed with ideal clocks, the worst setup path runs from the packer buffer's read_select through six levels of fan-out buffers to the output slice (-20.3 ps at SS, TNS -113.7 ps), and no longer from m_axis_tready, whose fan-out the skid register change halved. The floorplan check passes on all three placed levels, and the scan shift simulation of the top (with the partitions' netlists) shifts a pattern through all 12 chains.
+.. image:: koshi_ard_placed_h.png
 
-.. image:: koshi_ard_placed_g.png
+A global route of the placed database, without a clock tree, had no overflow after two extra rounds (14% of the resources used)::
+
+    Total          2901570        394766           13.61%             0 /  0 /  0
 
 Clock tree
 ----------
 
-The tree builder takes each partition's clock pin with the insertion delay of its view (lane 252 ps, walk 351 ps at SS) and delays the top's register tree to match (24 delay buffers). clk_reg came out 592 ps after clk_core, because its divider sat on a leaf of that delayed tree. flow/scripts/top_post_cts.tcl clocks the divider from the clk_core port instead, which brings the mean arrivals within 12.5 ps::
+The tree builder again takes each partition's clock pin with the insertion delay of its view. flow/scripts/top_post_cts.tcl then makes three corrections at SS, on placement parasitics with clock wires on M5, before the flow's repair:
 
-    [INFO FLW-0965] clk_reg +592.0 ps from clk_core after the tree.
-    [INFO FLW-0966] Divider on the clk_core port: clk_reg +12.5 ps from clk_core.
+- clk_reg came 668 ps after clk_core, because its divider sat on a delayed leaf. Clocked from the ``clk_core`` port, the divider brings clk_reg to -7 ps.
+- The packer's gated branch came 57 ps ahead of the other clk_core flops. Two BUFx4 ahead of its clock gate bring it to +7.7 ps.
+- The clk_core port registers came 583 to 703 ps (mean 619 ps). Six BUFx4 on the early leaves bring them to 605 to 703 ps. Late leaves are not moved, so the dealer's capture registers (up to 689 ps) and ``reg_phase`` (703 ps) stay late.
 
-Repair after the tree left setup at -20.5 ps (TNS -1,255 ps, the packer's read path) and hold at -43.4 ps after 1,911 hold buffers. The worst hold paths run from the partitions' outputs (feat_valid of u_lane0) into the merge's input flops, where the top's leaf buffers come late, and from scan_in ports into register-file flops on clk_reg.
+::
+
+    [INFO FLW-0966] Divider on the clk_core port: clk_reg -7.0 ps from clk_core.
+    [INFO FLW-0977] 2 buffers ahead of the packer's clock gate: packer flops +7.7 ps from the other clk_core flops.
+    [INFO FLW-0975] clk_core port registers: 605 to 703 ps after balancing.
+
+A first version of the port balance aimed every leaf at the latest port register instead of the mean. It added 171 buffers, hold repair then needed 5,248 buffers (against 2,592 now), and setup got worse by 40 ps, because the delayed output slice fell out of step with the packer's buffer. It was not kept.
+
+The flow's repair after the tree left hold at +9.0 ps with 2,592 hold buffers. Its setup figure (-123.7 ps) comes from the scan-enable paths, which the flow's SDC times at the core period. With the functional SDC of sign-off, on placement parasitics, setup was -25.8 ps (TNS -478 ps), the worst path from ``m_axis_tready`` into the output slice, whose capture clock still comes 87 ps ahead of the port registers' mean.
 
 Global route
 ------------
 
-The global route does not converge. With 30 congestion rounds it still overflowed after two more sets of rounds, in which the router gave up one clock net's double spacing at a time. The clock nets' non-default rules are now cleared before routing (flow/scripts/top_route_setup.tcl), and the route keeps its result after 5 rounds with 599 overflow::
+With 30 congestion rounds allowed and no overflow accepted, the global route converged after one extra round::
 
-    M3              354631        177744           50.12%             0 /  2 / 95
-    M5              262614         94138           35.85%             0 /  3 / 93
-    M6              459535         78123           17.00%             3 /  1 / 357
-    Total          2272035        713974           31.42%             6 /  9 / 599
+    Total          2901441        416935           14.37%             0 /  0 /  0
 
-Of the 524 congested gcells of the report, 173 lie over the walk, where only the reserved M6 tracks run east-west and m_axis_tdata needs them, and 311 in the 12 um spine, where the vertical buses (beat_data, ref_data, lane_in_data, lane_feat_data) and m_axis_tdata meet. The top's own logic is three times the plan's, and most of it (dealer, merge and packer) sits in the spine, which the plan caps at 12 um. Freeing the spine needs the packer and the output slice moved into the north and south channels or the edge strip beside the walk, and m_axis_tdata spread over more of the walk's height.
+The flow's repair on global-route parasitics then mended 48 slews (75 buffers) and added 316 hold buffers.
 
-After the route, the flow's repair on global-route parasitics found 435 slews and inserted 365 buffers, and its incremental reroute of the repaired nets had not ended after 40 minutes, still working against the same overflow. The run was stopped there, so the top has no global-route database, no detailed route, no GDS and no ``signoff run`` yet.
+Detailed route
+--------------
 
-Figures of the clock-tree database
-----------------------------------
+Detailed routing ran on 8 threads with at most 30 rounds. After the first round it had 11,636 violations, 2,205 after the second, 552 after the seventh and 314 after the sixteenth, and from the seventh round on all but a few are M6 spacing violations between the top's wires on the reserved tracks over the partitions and the M6 obstructions beside them::
 
-``scripts/measure_level.sh koshi_ard`` on 4_cts.odb, with placement parasitics:
+    Viol/Layer          M6     M7
+    EOL                  1      0
+    Metal Spacing      536      0
+    Short               13      1
+    eolKeepOut           1      0
+
+In the router's report after round 15, 310 of the 314 violations are M6 spacing against an obstruction, 172 of them over the lanes and 140 over the walk. The later rounds took 4 to 7 minutes each and removed about 20 violations a round, so the run was stopped in round 16, and it left no routed database.
+
+The cause is in the obstructions that flow/scripts/top_partitions.tcl draws over each partition. Each opening leaves the minimum M6 spacing (0.032 um) on either side of its track, but an obstruction is one wide shape, and M6's spacing table asks 0.072 um next to any shape wider than 0.033 um. Every top wire on a reserved track therefore breaks the rule against the obstruction on both sides, while the partition's real wires on the neighbouring tracks are min-width and sit at the legal 0.032 um. The global router only counts tracks, so the wide obstructions can stay for it. Before detailed routing, flow/scripts/top_detail_route_setup.tcl (PRE_DETAIL_ROUTE_TCL) now replaces them with one obstruction of a wire's width (0.032 um) on each track that a partition may use, and leaves the reserved tracks and the tracks under the partitions' M6 straps open::
+
+    [INFO FLW-0979] M6 over the partitions: 2301 wide obstructions replaced by 4732 a track wide, 2365 reserved tracks left open.
+
+A check of the result on the global-route database found every M6 obstruction over a partition one wire wide and on a track that is not reserved. The detailed route with this setup was started again from the same global route at the end of the session, and its result is not part of this record.
+
+Not run on the top: a finished detailed route, GDS, ``signoff run``, IR with the bumps of signoff/koshi_ard.bumps.toml, flat timing with routed netlists and parasitics. The port registers of clk_core still spread from 605 to 703 ps after the tree (flow estimate), because late leaves are not moved, and ``scripts/measure_level.sh`` on the tree database, which estimates clock wires with the platform's resistance, reads 229 ps of skew at SS and fails. clk_reg against clk_core reads -101 ps there for all registers, against the flow's -7 ps with clock wires on M5; the routed database has to settle which one holds.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - measured
-     - bar
-   * - channels between the partitions
-     - 11.868 um (lanes), 11.988 um (spine)
-     - at most 12 um, passes
-   * - standard cells
-     - 33,552, 4,814.3 um2
-     -
+   * - figure (clock-tree database)
+     - run G
+     - run H
+   * - die (um)
+     - 134.352 x 302.94
+     - 134.352 x 333.078
+   * - standard cells, area
+     - 33,552, 4,814.3 um²
+     - 30,673, 4,502.7 um²
+   * - setup WNS at SS, functional SDC, placement parasitics
+     - -20.5 ps (flow SDC)
+     - -25.8 ps (TNS -478 ps)
+   * - hold buffers, share of cell area
+     - 2,892, 4.39%
+     - 2,592, 4.20%
    * - SLVT cells
      - 9.0%
-     - at most 35%, passes
-   * - hold buffers
-     - 2,892, 4.39% of cell area
-     - under 8%, passes
-   * - clk_core port registers at SS, insertion min / mean / max
-     - 567 / 641 / 801 ps, 234 ps of skew
-     - fails sign-off's 30 ps or 5% of the period
-   * - clk_core port registers at FF
-     - 364 / 426 / 561 ps, 197 ps of skew
-     -
-   * - clk_reg against clk_core, mean arrivals
-     - -1 ps at SS, -48 ps at FF
-     - within 30 ps: passes at SS, fails at FF
+     - 9.3%
+   * - global route overflow
+     - 599 after 5 rounds
+     - 0 after 1 extra round
+   * - detailed route
+     - not run
+     - stopped in round 16, 314 violations (310 M6 spacing to obstructions)
 
-The top's own tree is poorly balanced. Its leaves in the channels and the spine stretch over 300 um with only the spine and channel rows to hold buffers, and the late ones are the source of the hold misses into the merge. The next pass needs the spine freed first, and then a tree for the top's flops with the leaves placed along each channel, before routing is tried again.
+First floorplan (run G)
+-----------------------
 
-Not run on the top: detailed routing, GDS, ``signoff run``, IR with the bumps of signoff/koshi_ard.bumps.toml, flat timing with routed netlists and parasitics. A trial of the flat timing on the placed netlists with ideal clocks (``make check-flat-timing-placed``) is no sign-off and is not recorded.
+Run G placed the packer in the spine, as the plan had it, with the ``m_axis_`` pins over the walk. After the tree, setup was -20.5 ps (the packer's read path) and hold -43.4 ps with 1,911 hold buffers, and the port registers spread over 234 ps at SS. Its global route kept 599 overflowed gcells after 5 rounds (173 over the walk, where only the reserved M6 tracks run east and west, and 311 in the spine), and the flow's repair after it was still in its incremental reroute after 40 minutes, when the run was stopped.
+
+.. image:: koshi_ard_placed_g.png

@@ -207,7 +207,7 @@ Each row starts from the placed database above and runs on 4 threads. Trials of 
      - 4,112.0
      - ard_walk_route.rst
 
-The top's runs after placement start from the placement of run G in koshi_ard_route.rst (frozen RTL, scan chains stitched, routed partition views), on 4 threads for the tree and the global route.
+The top's runs after placement start from the placement of the run in koshi_ard_route.rst (frozen RTL, scan chains stitched, routed partition views; run G on the first floorplan, run H on the one with the north strip), on 4 threads for the tree and the global route and 8 for detailed routing.
 
 .. list-table::
    :header-rows: 1
@@ -229,4 +229,13 @@ The top's runs after placement start from the placement of run G in koshi_ard_ro
      - 599
      - not run
      - 4,814.3 (clock tree)
+     - koshi_ard_route.rst
+   * - koshi_ard H
+     - detailed route, stopped in round 16
+     - -25.8 (clock tree, functional SDC)
+     - -478
+     - +9.0 (flow, clock tree)
+     - 0
+     - 314 after round 15
+     - 4,502.7 (clock tree)
      - koshi_ard_route.rst

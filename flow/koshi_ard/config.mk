@@ -89,6 +89,9 @@ export HOLD_SLACK_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_route_setup.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose
 export DETAILED_ROUTE_END_ITERATION = 30
+# The detailed router sees the partitions' M6 as one obstruction a track, not the wide
+# bands of the floorplan, whose spacing rule the top's wires on the reserved tracks broke
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/top_detail_route_setup.tcl
 
 # Final report: M8 and M9 resistance, then timing of each corner on its own parasitics
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/upper_layer_rc.tcl
