@@ -31,9 +31,9 @@ The tree builder again takes each partition's clock pin with the insertion delay
     [INFO FLW-0977] 2 buffers ahead of the packer's clock gate: packer flops +7.7 ps from the other clk_core flops.
     [INFO FLW-0975] clk_core port registers: 605 to 703 ps after balancing.
 
-A first version of the port balance aimed every leaf at the latest port register instead of the mean. It added 171 buffers, hold repair then needed 5,248 buffers (against 2,592 now), and setup got worse by 40 ps, because the delayed output slice fell out of step with the packer's buffer. It was not kept.
+A first version of the port balance, without the gate buffers, aimed every leaf at the latest port register instead of the mean. It added 171 buffers, and hold repair then needed 5,248 buffers (against 2,592 now), eight of them on the ``m_axis_tready`` input path, which then missed setup by 133.8 ps with the functional SDC (88.1 ps before the balance). It was not kept.
 
-The flow's repair after the tree left hold at +9.0 ps with 2,592 hold buffers. Its setup figure (-123.7 ps) comes from the scan-enable paths, which the flow's SDC times at the core period. With the functional SDC of sign-off, on placement parasitics, setup was -25.8 ps (TNS -478 ps), the worst path from ``m_axis_tready`` into the output slice, whose capture clock still comes 87 ps ahead of the port registers' mean.
+The flow's repair after the tree left hold at +9.0 ps with 2,592 hold buffers. Its setup figure (-123.7 ps) comes from the scan-enable paths, which the flow's SDC times at the core period. With the functional SDC of sign-off, on placement parasitics, setup was -25.8 ps (TNS -478 ps), the worst path from ``m_axis_tready`` into the output slice, whose capture clock comes 87 ps ahead of the port registers' mean in that report.
 
 Global route
 ------------
