@@ -61,14 +61,14 @@ The cause is in the obstructions that flow/scripts/top_partitions.tcl draws over
 
     [INFO FLW-0979] M6 over the partitions: 2301 wide obstructions replaced by 4732 a track wide, 2365 reserved tracks left open.
 
-A check of the result on the global-route database found every M6 obstruction over a partition one wire wide and on a track that is not reserved. The detailed route with this setup was started again from the same global route at the end of the session. Its first round left 10,448 violations (11,636 in the first attempt), only 3 of them M6 spacing, and the session ended before later rounds::
+A check of the result on the global-route database found every M6 obstruction over a partition one wire wide and on a track that is not reserved. The detailed route with this setup was started again from the same global route at the end of the session. Its first round left 10,448 violations (11,636 in the first attempt), only 3 of them M6 spacing::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     Metal Spacing      161    221      0    499      0     22      0      1      0      3      0     17
     Short                0    842     18    227      7     33      1     54      3     55      0     14
     eolKeepOut           0   3321      0    305      0    127      0      0      0      9      0      6
 
-Whether the rounds after it reach a clean route is not known yet.
+The second round left 1,364 (2,205 in the first attempt), 9 of them on M6 and 1 of those M6 spacing. Whether the rounds after it reach a clean route is not known yet.
 
 Not run on the top: a finished detailed route, GDS, ``signoff run``, IR with the bumps of signoff/koshi_ard.bumps.toml, flat timing with routed netlists and parasitics. The port registers of clk_core still spread from 605 to 703 ps after the tree (flow estimate), because late leaves are not moved, and ``scripts/measure_level.sh`` on the tree database, which estimates clock wires with the platform's resistance, reads 229 ps of skew at SS and fails. clk_reg against clk_core reads -101 ps there for all registers, against the flow's -7 ps with clock wires on M5; the routed database has to settle which one holds.
 

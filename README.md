@@ -6,7 +6,7 @@ koshi-ard is the aligned-read decoder of a genomic storage card controller. Comp
 
 ![The routed lane](runs/ard_lane_routed.png)
 
-The design is not signed off. The lane and the reference walk are routed and signed off (SIGNOFF PASS), the walk after a scripted ECO on its routed database that upsized 25 edge-pin drivers and added two hold buffers (runs/ard_walk_route.rst). The top now has a 41.8 um strip along its north edge for the packer and the output pins, and with it its global route converges without overflow. Its first detailed route was stopped in round 16 with 314 violations, 310 of them M6 spacing between its wires on the reserved tracks over the partitions and the wide obstructions that stand for the partitions' own M6. The detailed route now sees those obstructions one track wide, and its first round with them left 3 M6 spacing violations, but it has not finished. The top has no finished route, no GDS and no sign-off run yet (runs/koshi_ard_route.rst). The RTL is frozen (doc/plan.rst, "RTL freeze").
+The design is not signed off. The lane and the reference walk are routed and signed off (SIGNOFF PASS), the walk after a scripted ECO on its routed database that upsized 25 edge-pin drivers and added two hold buffers (runs/ard_walk_route.rst). The top now has a 41.8 um strip along its north edge for the packer and the output pins, and with it its global route converges without overflow. Its first detailed route was stopped in round 16 with 314 violations, 310 of them M6 spacing between its wires on the reserved tracks over the partitions and the wide obstructions that stand for the partitions' own M6. The detailed route now sees those obstructions one track wide, and in its first two rounds with them M6 spacing fell to 3 and then 1 violation (1,364 violations in all after round 2), but it has not finished. The top has no finished route, no GDS and no sign-off run yet (runs/koshi_ard_route.rst). The RTL is frozen (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
