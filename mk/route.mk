@@ -33,6 +33,7 @@ $(BUILD)/%/results/4_cts.odb: $(BUILD)/%/results/3_5_place_dp.odb \
 $(BUILD)/koshi_ard/results/4_cts.odb: flow/scripts/top_post_cts.tcl
 $(BUILD)/koshi_ard/results/5_1_grt.odb: flow/scripts/top_route_setup.tcl
 $(BUILD)/koshi_ard/results/5_route.odb: flow/scripts/top_detail_route_setup.tcl
+$(BUILD)/koshi_ard/results/6_final.gds: $(BUILD)/ard_lane/results/6_final.gds $(BUILD)/ard_walk/eco/results/6_final.gds
 
 # Global route
 $(BUILD)/%/results/5_1_grt.odb: $(BUILD)/%/results/4_cts.odb flow/scripts/route_margins.tcl
@@ -63,8 +64,10 @@ $(addsuffix -final,$(LEVELS)): %-final: $(BUILD)/%/results/6_final.gds
 # The signed-off database of such a level is build/LEVEL/eco/results/6_final.odb.
 # The walk is listed: its ECO upsizes the slow port drivers and adds two hold
 # buffers by name (flow/scripts/ard_walk_eco_targets.tcl), and its sign-off
-# passes on the result (runs/ard_walk_route.rst).
-ECO_LEVELS := ard_walk
+# passes on the result (runs/ard_walk_route.rst). The top's ECO has a script of
+# its own, flow/scripts/top_eco.tcl, whose edits are in
+# flow/scripts/koshi_ard_eco_targets.tcl (runs/koshi_ard_route.rst).
+ECO_LEVELS := ard_walk koshi_ard
 final_work = $(if $(filter $(1),$(ECO_LEVELS)),/eco)
 .PHONY: $(addsuffix -eco,$(ECO_LEVELS))
 
@@ -74,6 +77,16 @@ $(BUILD)/%/eco/results/6_1_fill.odb: $(BUILD)/%/results/6_final.gds flow/scripts
 		RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl
 	cp $(BUILD)/$*/results/6_final.sdc $(BUILD)/$*/eco/results/6_1_fill.sdc
 	cp $(BUILD)/$*/results/5_route.sdc $(BUILD)/$*/eco/results/5_route.sdc
+
+$(BUILD)/koshi_ard/eco/results/6_1_fill.odb: $(BUILD)/koshi_ard/results/6_final.gds flow/scripts/top_eco.tcl \
+		flow/scripts/koshi_ard_eco_targets.tcl
+	mkdir -p $(BUILD)/koshi_ard/eco/results
+	$(call orfs,koshi_ard) run ECO_RESULTS_DIR=$(BUILD)/koshi_ard/eco/results LOG_DIR=$(BUILD)/koshi_ard/eco/logs \
+		REPORTS_DIR=$(BUILD)/koshi_ard/eco/reports RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl
+	cp $(BUILD)/koshi_ard/results/6_final.sdc $(BUILD)/koshi_ard/eco/results/6_1_fill.sdc
+	cp $(BUILD)/koshi_ard/results/5_route.sdc $(BUILD)/koshi_ard/eco/results/5_route.sdc
+
+$(BUILD)/koshi_ard/eco/results/6_1_fill.odb $(BUILD)/koshi_ard/eco/results/6_final.gds: NUM_CORES = $(TOP_ROUTE_CORES)
 
 $(BUILD)/%/eco/results/6_final.gds: $(BUILD)/%/eco/results/6_1_fill.odb flow/scripts/final_corners.tcl
 	$(call orfs,$*,/eco) do-6_final.sdc do-6_report do-gds

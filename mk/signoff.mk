@@ -22,6 +22,7 @@ layouts:
 	$(MAKE) koshi_ard-synth
 	$(MAKE) koshi_ard-place
 	$(MAKE) koshi_ard-final
+	$(MAKE) koshi_ard-eco
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* --record

@@ -68,9 +68,34 @@ A check of the result on the global-route database found every M6 obstruction ov
     Short                0    842     18    227      7     33      1     54      3     55      0     14
     eolKeepOut           0   3321      0    305      0    127      0      0      0      9      0      6
 
-The second round left 1,364 (2,205 in the first attempt), 9 of them on M6 and 1 of those M6 spacing. Whether the rounds after it reach a clean route is not known yet.
+The second round left 1,364 (2,205 in the first attempt), 9 of them on M6 and 1 of those M6 spacing. The rounds after it left 883, 22, 3, 2, 2 and 0 violations, and the route finished clean after the eighth round, in 50 minutes on 8 threads (243,302 um of wire, 337,934 vias; M7 28,948 um, M6 6,600 um).
 
-Not run on the top: a finished detailed route, GDS, ``signoff run``, IR with the bumps of signoff/koshi_ard.bumps.toml, flat timing with routed netlists and parasitics. The port registers of clk_core still spread from 605 to 703 ps after the tree (flow estimate), because late leaves are not moved, and ``scripts/measure_level.sh`` on the tree database, which estimates clock wires with the platform's resistance, reads 229 ps of skew at SS and fails. clk_reg against clk_core reads -101 ps there for all registers, against the flow's -7 ps with clock wires on M5; the routed database has to settle which one holds.
+Final report and GDS
+--------------------
+
+``make koshi_ard-final`` wrote the extraction and the GDS. The GDS merge first stopped because the top's configuration named no layout for the partitions (``LEF Cell 'ard_lane' has no matching GDS``): flow/koshi_ard/config.mk now gives ADDITIONAL_GDS (the lane's final GDS and the walk's after its ECO) and GDS_ALLOW_EMPTY = fake.*, and the top's GDS depends on both in mk/route.mk. The flow's own report, with its SDC (scan_en free, timed at the core period), read setup -15.2 ps and hold -49.2 ps; the sign-off figures below are those that count.
+
+.. image:: koshi_ard_routed.png
+
+First sign-off runs
+-------------------
+
+``signoff run signoff/koshi_ard.toml --only timing`` and ``--only layout`` (own out folders, build/signoff/top_timing and top_layout) on build/koshi_ard/results/6_final.odb:
+
+- Passed: parasitics, corners, sdc, constrained, placement, grid, macros, routing, power (132.3 mW); antenna is N/A on ASAP7.
+- slack: setup func SS -3.8 ps (2 endpoints, ``m_axis_tready`` into the output slice); hold func FF -10.3 ps (68 endpoints, the packer's input registers into its buffer, whose gated clock branch came 105 ps after them); shift mode hold -705 ps (232 endpoints) and removal -682 ps (4), all into the register domain.
+- clocks: port registers of clk_core up to 76.6 ps from their mean at SS (limit 55.6 ps), 24 of 437, all on two leaves of one trunk net; in shift mode the register domain's registers up to 639 ps from the mean (limit 500).
+- electrical: 73 pins over 150 ps at SS, worst 578 ps: the ``test_mode`` port net (574 ps, no buffer), four clock trunk nets (up to 273 ps at leaf-buffer inputs) and six long data nets.
+- ir: 4.69% on VDD and 4.86% on VSS (limit 2% for the top), worst inside ``u_lane1``.
+
+``--only logic,decks`` (build/signoff/top_logic) on the same database: size and structure passed; crossings failed on ``u_walk.beat_header[63]``, a constant inside the walk that its timing view leaves without a clock arc (now listed as static); equiv failed on the 12 partition ``scan_in`` pins that the scan stitch rewires (now listed under [[inserted]]).
+
+Causes, from the reports and the database:
+
+- Shift mode: the tree builder took the clock mux's test input (``_50589_/A1``) for one more macro sink and hung it behind 16 BUFx24 (``delaybuf_3`` to ``delaybuf_18``, 680 ps), so in shift mode, where the register domain runs on clk_core through that input, it came 640 ps after the core domain.
+- Port skew: trunk net ``clknet_3_0_0_clk_core_regs`` runs from the spine to 11 leaf buffers in the channel between lanes 0 and 1, 28.5 fF of wire over 158 um on M4 and M5. Its far leaves see 270 ps of slew and come 90 ps after the driver, and the 23 late port registers hang on two of them.
+- Packer hold: of the two BUFx4 ahead of the packer's clock gate, the first takes 61 ps at SS and 41 ps at FF on the extraction; the flow's placement estimate for both was 7.7 ps.
+- clk_reg against clk_core: the register domain's mean arrival is 70 ps ahead of the core domain's at SS on the extraction (the flow's estimate at the tree was -7 ps).
 
 .. list-table::
    :header-rows: 1

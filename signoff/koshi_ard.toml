@@ -4,8 +4,8 @@ related_clocks = [["clk_core", "clk_reg"]]
 
 [files]
 synth = "build/koshi_ard/synth.v"
-odb = "build/koshi_ard/results/6_final.odb"
-gds = "build/koshi_ard/results/6_final.gds"
+odb = "build/koshi_ard/eco/results/6_final.odb"
+gds = "build/koshi_ard/eco/results/6_final.gds"
 
 # Kit memories inside the partitions
 [[macro]]
@@ -60,6 +60,12 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "test_mode takes both reset pins around their synchronizers, so the tester drives them as plain inputs"
 
+# A constant out of the walk
+[[crossing]]
+scheme = "static"
+from = ["u_walk.beat_header[63]"]
+reason = "ard_walk ties beat_header[63], the kind bit of the read header, to 0 (Interface of koshi-ard, Feature words), so its timing view gives the pin no clock arc, and no value crosses"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
@@ -85,9 +91,9 @@ load_ff = 10
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*", "u_lane1/scan_in*", "u_lane2/scan_in*", "u_lane3/scan_in*", "u_walk/scan_in*"]
 stage = "layout"
-reason = "the top's flops are swapped to scan flops and spliced into the partition chains by odb scripts after synthesis"
+reason = "the top's flops are swapped to scan flops and spliced into the partition chains by odb scripts after synthesis, so each partition's scan inputs are rewired from the synthesised netlist's ties to the top's chains"
 
 # Interface of koshi-ard, Registers
 [[allow]]

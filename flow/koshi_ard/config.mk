@@ -30,6 +30,13 @@ PARTITION_VIEW_DIR ?= routed
 PARTITION_VIEWS = $(foreach partition,ard_lane ard_walk,$(PROJECT_DIR)/build/$(partition)/$(PARTITION_VIEW_DIR)/$(partition)$(1))
 export ADDITIONAL_LEFS = $(call PARTITION_VIEWS,.lef)
 
+# Layouts of the routed partitions for the GDS merge: the lane's final GDS and
+# the walk's after its ECO (mk/route.mk, ECO_LEVELS). Their memories are empty
+# cells, as in the partitions' own GDS.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/ard_lane/results/6_final.gds \
+                        $(PROJECT_DIR)/build/ard_walk/eco/results/6_final.gds
+export GDS_ALLOW_EMPTY = fake.*
+
 # Repair corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_slow.lib)
