@@ -97,6 +97,21 @@ Causes, from the reports and the database:
 - Packer hold: of the two BUFx4 ahead of the packer's clock gate, the first takes 61 ps at SS and 41 ps at FF on the extraction; the flow's placement estimate for both was 7.7 ps.
 - clk_reg against clk_core: the register domain's mean arrival is 70 ps ahead of the core domain's at SS on the extraction (the flow's estimate at the tree was -7 ps).
 
+ECO on the routed top
+---------------------
+
+The misses are mended by a scripted ECO on the routed database, ``make koshi_ard-eco`` (flow/scripts/top_eco.tcl with the edits of flow/scripts/koshi_ard_eco_targets.tcl; ECO_LEVELS in mk/route.mk now lists the top). It reads the final extraction for each corner, makes its edits, legalizes only the new and resized cells, removes the wires of every net whose pins or cells changed, routes them again incrementally and writes build/koshi_ard/eco/results, whose final report and GDS the flow then makes. [files] in signoff/koshi_ard.toml names that database.
+
+Round 1 (kept as build/koshi_ard/eco_round1): the clock mux's test input put on the clk_core port net through two BUFx4 and the 16-buffer chain removed; four BUFx4 at the clk_reg root; the first buffer ahead of the packer's clock gate removed; three BUFx6f on test_mode; a BUFx24 at the centre of the far leaves of each clock trunk over 140 ps (four nets) and a BUFx6f ahead of the far loads of each such data net (seven nets); _39068_ to LVT. Incremental routing took four rounds (502, 18, 8, 0 violations). Sign-off timing on it (build/signoff/top_timing2):
+
+- electrical: 4 pins over at SS, all inputs of the test_mode buffers, still at 406 to 430 ps. insert_buffer appends a number to the instance name that it is given, so the script's later references to its own test_mode buffers matched nothing, and all three hung on the unbuffered port net.
+- clocks: port skew 67.2 ps at SS (52 of 437 over); in shift mode only the divider flop (533 ps ahead of the mean, limit 500).
+- slack: setup func SS -17.5 ps (38 endpoints, m_axis_tready); hold func -26.7 ps at SS (scan_in[11] into the register file), -4.1 at TT, -24.8 at FF (17 endpoints, scan inputs in the packer); shift mode removal -172 ps and hold -60 ps from rst_core_n, hold -56 ps from the register port's inputs.
+- The BUFx4 at the clk_reg root took 33 to 37 ps each at SS on the extraction, not the 16 ps of the flow's estimate, so clk_reg came 75 ps late; the port registers of the packer came 8 to 39 ps ahead of the mean and those on the CTS-stage port buffers 31 to 42 ps after it.
+- crossings passed with the static entry for ``u_walk.beat_header[63]``. equiv still fails on the partitions' scan inputs: [[inserted]] takes only ports of the top (``u_lane0/scan_in* matches no port``).
+
+Round 2 sets its amounts from round 1's figures: one BUFx4 on the test input, two at the clk_reg root, a BUFx4 beside the packer's gate in place of the removed one, five test_mode buffers found by their real names (a check stops the script if the port net still drives more than one), the m_axis_tready fan-out buffers to SLVT, ten BUFx2 after rst_core_n's input buffer for shift-mode removal, and BUFx2 ahead of each scan input whose hold slack from another register is short in the ECO's own timing (21 buffers on 12 pins). A first try of that step also took paths from ports and into the register domain, found 143 endpoints and 362 buffers, most of them on paths that round 1's sign-off had met, and was dropped before routing. The first routing of round 2 stopped with DRT-1231 (a scan-enable pin next to a new buffer without an access point, on a net that kept its wire), so the script now also removes the wires of every cell within 2 um of a changed one (2,640 cells, 4,028 nets).
+
 .. list-table::
    :header-rows: 1
 

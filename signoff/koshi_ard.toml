@@ -91,9 +91,9 @@ load_ff = 10
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane0/scan_in*", "u_lane1/scan_in*", "u_lane2/scan_in*", "u_lane3/scan_in*", "u_walk/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's flops are swapped to scan flops and spliced into the partition chains by odb scripts after synthesis, so each partition's scan inputs are rewired from the synthesised netlist's ties to the top's chains"
+reason = "the top's flops are swapped to scan flops and spliced into the partition chains by odb scripts after synthesis"
 
 # Interface of koshi-ard, Registers
 [[allow]]

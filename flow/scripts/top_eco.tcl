@@ -86,6 +86,42 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# The router can find no access point on a pin beside a new cell whose net kept its old wire
+# (DRT-1231, seen here on a scan enable pin next to a hold buffer). Nets of every cell within
+# 2 um of a changed cell are taken anew as well.
+set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+set areas {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ne "CORE" } {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $areas {
+    lassign $area x0 y0 x1 y1
+    if { [$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1 } {
+      continue
+    }
+    incr neighbours
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+    break
+  }
+}
+utl::info FLW 992 "ECO: $neighbours cells near the changed ones."
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
