@@ -112,6 +112,32 @@ Round 1 (kept as build/koshi_ard/eco_round1): the clock mux's test input put on 
 
 Round 2 sets its amounts from round 1's figures: one BUFx4 on the test input, two at the clk_reg root, a BUFx4 beside the packer's gate in place of the removed one, five test_mode buffers found by their real names (a check stops the script if the port net still drives more than one), the m_axis_tready fan-out buffers to SLVT, ten BUFx2 after rst_core_n's input buffer for shift-mode removal, and BUFx2 ahead of each scan input whose hold slack from another register is short in the ECO's own timing (21 buffers on 12 pins). A first try of that step also took paths from ports and into the register domain, found 143 endpoints and 362 buffers, most of them on paths that round 1's sign-off had met, and was dropped before routing. The first routing of round 2 stopped with DRT-1231 (a scan-enable pin next to a new buffer without an access point, on a net that kept its wire), so the script now also removes the wires of every cell within 2 um of a changed one (2,640 cells, 4,028 nets).
 
+Round 2 routed in seven rounds (6,593, 346, 160, 10, 1, 1, 0 violations) and added 55 cells (31,215 standard cells, 4,543.5 um² after fill). Sign-off timing on it (build/signoff/top_timing3, the same figures as the whole run below):
+
+- electrical, setup, port skew in the functional mode, shift-mode removal and the register domain's shift hold all pass: setup +3.6 ps at SS; port registers of clk_core within 55.6 ps of their mean at every corner.
+- slack: hold -23.1 ps at FF (52 endpoints) and -4.6 ps at TT (8), register to register; the worst of each goes into a scan input (``u_core_control.lane_busy[3]`` to ``u_packer.u_buffer.entries[3][143]`` SI at FF), and the report's other worst paths are in the core control, the packer and the dealer. The same endpoints fail in shift mode.
+- clocks: in shift mode the divider flop, clocked from the clk_core port, 545 ps ahead of the port registers' mean (limit 500).
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/koshi_ard.toml -j 10 --record`` on build/koshi_ard/eco/results/6_final.odb (the scripts of commit a726f17), in build/signoff/koshi_ard, 31 minutes for drc and 35 in all:
+
+- passed: lock, design, bench (15 runs), coverage, mutants, gatesim (24 runs), size, structure, crossings, placement, macros, grid, routing, power (132.3 mW), lvs, corners, parasitics, electrical, sdc, constrained, exceptions; antenna N/A on ASAP7.
+- slack: hold as above. clocks: the divider flop in shift mode as above.
+- ir: 4.69% on VDD (32.8 mV) and 4.86% on VSS (34.0 mV) against 2%, worst in ``u_lane1``.
+- equiv and rtl: 12 of 851 partition inputs differ, the partitions' ``scan_in`` pins that the scan stitch rewires after synthesis.
+- drc passed (the deck on 96 of the die's 476 windows; 50,884 markers in 16 rules that stock blocks break too, which sign-off does not judge), and levels passed (both partitions' whole runs on these GDS and RTL). goals, faults and record had nothing to judge; the run wrote 20 figures to runs/signoff.csv (power 132.2 mW, cell area 4,543.5 um², wire 243,191 um).
+- Verdict: SIGNOFF FAIL, 23 passed; failed: equiv, rtl, ir, slack, clocks. signoff/pending was written while the run was going, and now lists each of those misses with its figure and cause.
+
+IR drop. The solver's current file shows each partition's current drawn at one point on each of its M6 supply pins, at the partition's centre (x = 33.669 um for the lanes): the M6 pin segments next to that point carry up to 4 mA, and the drop runs mostly along the partitions' own M6 between the top's M7 straps (10.8 um apart) and that point. Trials on the sign-off's own solver script (build/irexp, a copy of its VDD.tcl with layer resistances changed, VDD only): as built 32.9 mV; M8 and M9 ten times less resistive 18.5 mV; M7 ten times less 24.2 mV; M6 ten times less 13.9 mV (1.99%); M6 ten times less with M8 and M9 at half 10.5 mV (1.50%), with M7 at half 11.4 mV, with both 8.7 mV. The top's own grid from the bumps to the partitions' pins is therefore at the 2% limit, and the figure that sign-off reads is set by where the solver loads the partitions. The next floorplan adds a VDD and a VSS M7 strap over each partition's centre and doubles the M8 and M9 straps' width; it changes the grid, so the top is built again from its floorplan.
+
+Project checks on the ECO database:
+
+- ``scripts/measure_level.sh koshi_ard``: utilization 81.5% (cells, taps and partitions over the core), channels 11.868 and 11.988 um, SLVT 9.2% (2,871 cells), hold buffers 4.86% of cell area (3,026), clk_core port registers 597 to 657 ps at SS (60 ps, max less min) and 354 to 402 ps at FF (48 ps), clk_reg port registers within 6 ps; clk_reg against clk_core -7 ps at SS and -38 ps at FF, which fails the 30 ps bar at FF. The BUFx4 at the clk_reg root gain less at FF than the tree they stand for; a third one would give about +26 / -18 ps.
+- ``scripts/flat_timing.sh`` (both netlists, the flow's extraction of each level, which uses the one RC set that sign-off's does): func setup -23.4 ps at SS (two paths from inside lane 3 to the ``scan_out`` ports, which the hierarchical run times through the lane's view with 3.6 ps or more to spare), func hold -1.2 ps at SS (``s_axis_tdata`` into the dealer) and -23.1 ps at FF, shift hold -1.2 ps at SS and -27.2 ps at FF. Among the paths reported flat at FF are ``rst_core_n`` into the core reset synchronizer (-23.4 ps in shift mode) and ``s_axis_tdata[87]`` into the dealer (-23.1 ps), which the hierarchical run does not name among its worst paths. FLAT FAIL, 5 misses.
+- ``scripts/scan_shift_sim.sh koshi_ard``: the 12 chains (1,061 and 1,062 flops) shift through the ECO netlist. ``scripts/four_state_reset.sh``: passes.
+
 .. list-table::
    :header-rows: 1
 

@@ -239,3 +239,21 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 314 after round 15
      - 4,502.7 (clock tree)
      - koshi_ard_route.rst
+   * - koshi_ard H, routed
+     - detailed route clean after 8 rounds (track-wide partition obstructions), GDS, first sign-off runs
+     - -3.8 (sign-off)
+     - -4.2
+     - -10.3 at FF
+     - 0
+     - 0
+     - 4,544.4
+     - koshi_ard_route.rst
+   * - koshi_ard H, ECO round 2
+     - scripted ECO on the routed top, whole sign-off run recorded (open: hold, shift-mode divider skew, IR, equivalence of the partitions' scan inputs)
+     - +3.6
+     - 0
+     - -23.1 at FF
+     - 0
+     - 0 (routing check); DRC as recorded
+     - 4,543.5
+     - koshi_ard_route.rst

@@ -33,7 +33,7 @@ flow_setting() {
     WORK_HOME="$out/orfs" "print-$2" | sed -n "s/^$2: //p"
 }
 
-# Netlists: sign-off's layout netlist of each level, else the flow's final one.
+# Netlists: sign-off's layout netlist of each level, else the flow's final one (the ECO's first).
 # A trial writes each level's netlist and placement estimate from its latest database.
 declare -A netlist
 declare -A trial_spef
@@ -63,6 +63,8 @@ EOF
     trial_spef[$level]=$out/$level.spef
   elif [ -f "$build/signoff/$level/layout/final.v" ]; then
     netlist[$level]=$build/signoff/$level/layout/final.v
+  elif [ -f "$build/$level/eco/results/6_final.v" ]; then
+    netlist[$level]=$build/$level/eco/results/6_final.v
   elif [ -f "$build/$level/results/6_final.v" ]; then
     netlist[$level]=$build/$level/results/6_final.v
   else
@@ -72,6 +74,7 @@ EOF
 done
 
 # Parasitics of a level at a corner: sign-off's extraction (named SS and FF), else the flow's
+# (the ECO's first; the flow's one set of RC rules serves both corners, as sign-off's does)
 spef_of() {
   local level=$1
   local corner=$2
@@ -81,6 +84,8 @@ spef_of() {
     echo "${trial_spef[$level]}"
   elif [ -f "$build/signoff/$level/parasitics/$name.spef" ]; then
     echo "$build/signoff/$level/parasitics/$name.spef"
+  elif [ -f "$build/$level/eco/results/6_final.spef" ]; then
+    echo "$build/$level/eco/results/6_final.spef"
   elif [ -f "$build/$level/results/6_final.spef" ]; then
     echo "$build/$level/results/6_final.spef"
   fi
