@@ -129,6 +129,7 @@ Whole sign-off run
 - equiv and rtl: 12 of 851 partition inputs differ, the partitions' ``scan_in`` pins that the scan stitch rewires after synthesis.
 - drc passed (the deck on 96 of the die's 476 windows; 50,884 markers in 16 rules that stock blocks break too, which sign-off does not judge), and levels passed (both partitions' whole runs on these GDS and RTL). goals, faults and record had nothing to judge; the run wrote 20 figures to runs/signoff.csv (power 132.2 mW, cell area 4,543.5 um², wire 243,191 um).
 - Verdict: SIGNOFF FAIL, 23 passed; failed: equiv, rtl, ir, slack, clocks. signoff/pending was written while the run was going, and now lists each of those misses with its figure and cause.
+- The whole run was made again with signoff/pending in place (``-j 8 --record``, 46 minutes, drc 39): the same figures, and SIGNOFF OPEN, 23 passed; open: equiv, rtl, ir, slack, clocks.
 
 IR drop. The solver's current file shows each partition's current drawn at one point on each of its M6 supply pins, at the partition's centre (x = 33.669 um for the lanes): the M6 pin segments next to that point carry up to 4 mA, and the drop runs mostly along the partitions' own M6 between the top's M7 straps (10.8 um apart) and that point. Trials on the sign-off's own solver script (build/irexp, a copy of its VDD.tcl with layer resistances changed, VDD only): as built 32.9 mV; M8 and M9 ten times less resistive 18.5 mV; M7 ten times less 24.2 mV; M6 ten times less 13.9 mV (1.99%); M6 ten times less with M8 and M9 at half 10.5 mV (1.50%), with M7 at half 11.4 mV, with both 8.7 mV. The top's own grid from the bumps to the partitions' pins is therefore at the 2% limit, and the figure that sign-off reads is set by where the solver loads the partitions. The next floorplan adds a VDD and a VSS M7 strap over each partition's centre and doubles the M8 and M9 straps' width; it changes the grid, so the top is built again from its floorplan.
 
@@ -137,6 +138,15 @@ Project checks on the ECO database:
 - ``scripts/measure_level.sh koshi_ard``: utilization 81.5% (cells, taps and partitions over the core), channels 11.868 and 11.988 um, SLVT 9.2% (2,871 cells), hold buffers 4.86% of cell area (3,026), clk_core port registers 597 to 657 ps at SS (60 ps, max less min) and 354 to 402 ps at FF (48 ps), clk_reg port registers within 6 ps; clk_reg against clk_core -7 ps at SS and -38 ps at FF, which fails the 30 ps bar at FF. The BUFx4 at the clk_reg root gain less at FF than the tree they stand for; a third one would give about +26 / -18 ps.
 - ``scripts/flat_timing.sh`` (both netlists, the flow's extraction of each level, which uses the one RC set that sign-off's does): func setup -23.4 ps at SS (two paths from inside lane 3 to the ``scan_out`` ports, which the hierarchical run times through the lane's view with 3.6 ps or more to spare), func hold -1.2 ps at SS (``s_axis_tdata`` into the dealer) and -23.1 ps at FF, shift hold -1.2 ps at SS and -27.2 ps at FF. Among the paths reported flat at FF are ``rst_core_n`` into the core reset synchronizer (-23.4 ps in shift mode) and ``s_axis_tdata[87]`` into the dealer (-23.1 ps), which the hierarchical run does not name among its worst paths. FLAT FAIL, 5 misses.
 - ``scripts/scan_shift_sim.sh koshi_ard``: the 12 chains (1,061 and 1,062 flops) shift through the ECO netlist. ``scripts/four_state_reset.sh``: passes.
+
+Next round
+----------
+
+Hold at FF on the ECO database, listed by a session of its own (fast Liberty, the functional SDC, the flow's extraction; build/top_eco/holdlist.tcl, not committed): 70 endpoints under 0 ps, against sign-off's 52, with the same worst values (-23.1, -12.7, -11.4, -11.2 ps). 15 are scan inputs; 37 are the packer's input registers (``u_packer.input_data``, ``input_header``) into its buffer entries, worst -7.5 ps, since the packer's gated branch now comes later; 18 come from ports (``m_axis_tready``, ``s_axis_tdata``, ``s_axis_tvalid``), worst -3.8 ps. The next ECO round names these endpoints, and puts one buffer after each of the packer's input registers instead of one before each entry.
+
+The divider flop's shift-mode skew and clk_reg's -38 ps at FF are answered together: two BUFx4 ahead of the divider's clock pin and one fewer at the clk_reg root give, by the first two rounds' per-buffer figures, about +26 ps at SS and -18 ps at FF, with the divider about 480 ps from the shift-mode mean.
+
+The IR drop needs the grid change described above, and so a new floorplan of the top, after which the ECO edits are made again on the new database. The equivalence of the partitions' scan inputs needs the partitions' places in the chains declared in the top's RTL, a change that this report gives the reason for.
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ koshi-ard is the aligned-read decoder of a genomic storage card controller. Comp
 
 ![The routed lane](runs/ard_lane_routed.png)
 
-The design is not signed off. The lane and the reference walk are routed and signed off (SIGNOFF PASS), the walk after a scripted ECO on its routed database (runs/ard_walk_route.rst). The top (run H, runs/koshi_ard_route.rst) is routed clean, merged to GDS with the partitions' layouts and mended by two rounds of a scripted ECO on its routed database (`make koshi_ard-eco`). Its first whole `signoff run`, on the ECO database, is recorded in runs/signoff.csv and is open: hold misses by up to 23.1 ps at FF on 52 scan inputs, the divider flop stands 545 ps from the port registers' mean in shift mode (limit 500), static IR drop is 4.7% against the top's 2%, and equivalence stops on the partitions' scan inputs that the scan stitch rewires. Each miss is in signoff/pending with its figure and cause. The RTL is frozen (doc/plan.rst, "RTL freeze").
+The design is not signed off. The lane and the reference walk are routed and signed off (SIGNOFF PASS), the walk after a scripted ECO on its routed database (runs/ard_walk_route.rst). The top (run H, runs/koshi_ard_route.rst) is routed clean, merged to GDS with the partitions' layouts and mended by two rounds of a scripted ECO on its routed database (`make koshi_ard-eco`). Its whole `signoff run` on the ECO database is recorded in runs/signoff.csv and ends SIGNOFF OPEN (23 checks passed, drc and lvs among them): hold misses by up to 23.1 ps at FF on 52 scan inputs, the divider flop stands 545 ps from the port registers' mean in shift mode (limit 500), static IR drop is 4.7% against the top's 2%, and equivalence stops on the partitions' scan inputs that the scan stitch rewires. Each miss is in signoff/pending with its figure and cause. The RTL is frozen (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
