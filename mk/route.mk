@@ -7,6 +7,10 @@
 #   make ard_lane-routed-abstract   LEF and the three timing views of the routed lane
 #   make ard_lane-routed-image      its picture for runs/
 
+# Timing views and LEF of the routed partitions, which the top's clock tree and later stages read
+ROUTED_ABSTRACTS := $(foreach partition,$(PARTITIONS),\
+	$(addprefix $(BUILD)/$(partition)/routed/$(partition),.lef _slow.lib _fast.lib _typ.lib))
+
 # Each rule runs one ORFS stage from the database before it, and never the
 # placement, which has its own targets. A changed setting in config.mk reruns
 # nothing by itself: remove the database of the first stage that it touches.
@@ -30,7 +34,7 @@ $(BUILD)/%/results/4_cts.odb: $(BUILD)/%/results/3_5_place_dp.odb \
 		flow/scripts/cts_memory_clocks.tcl flow/scripts/post_cts.tcl
 	$(call orfs,$*) do-cts
 
-$(BUILD)/koshi_ard/results/4_cts.odb: flow/scripts/top_post_cts.tcl
+$(BUILD)/koshi_ard/results/4_cts.odb: flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl
 $(BUILD)/koshi_ard/results/5_1_grt.odb: flow/scripts/top_route_setup.tcl
 $(BUILD)/koshi_ard/results/5_route.odb: flow/scripts/top_detail_route_setup.tcl
 $(BUILD)/koshi_ard/results/6_final.gds: $(BUILD)/ard_lane/results/6_final.gds $(BUILD)/ard_walk/eco/results/6_final.gds
@@ -66,7 +70,8 @@ $(addsuffix -final,$(LEVELS)): %-final: $(BUILD)/%/results/6_final.gds
 # buffers by name (flow/scripts/ard_walk_eco_targets.tcl), and its sign-off
 # passes on the result (runs/ard_walk_route.rst). The top's ECO has a script of
 # its own, flow/scripts/top_eco.tcl, whose edits are in
-# flow/scripts/koshi_ard_eco_targets.tcl (runs/koshi_ard_route.rst).
+# flow/scripts/koshi_ard_eco_targets.tcl, with amounts from scripts/top_eco_measure.sh
+# (runs/koshi_ard_route.rst).
 ECO_LEVELS := ard_walk koshi_ard
 final_work = $(if $(filter $(1),$(ECO_LEVELS)),/eco)
 .PHONY: $(addsuffix -eco,$(ECO_LEVELS))
@@ -78,11 +83,19 @@ $(BUILD)/%/eco/results/6_1_fill.odb: $(BUILD)/%/results/6_final.gds flow/scripts
 	cp $(BUILD)/$*/results/6_final.sdc $(BUILD)/$*/eco/results/6_1_fill.sdc
 	cp $(BUILD)/$*/results/5_route.sdc $(BUILD)/$*/eco/results/5_route.sdc
 
+# The top's edits take their amounts from its own routed database: hold, clock offsets and the
+# packer's branch, timed one corner and one mode a session with sign-off's SDC
+$(BUILD)/koshi_ard/eco/measure.tcl: $(BUILD)/koshi_ard/results/6_final.gds scripts/top_eco_measure.sh \
+		flow/scripts/top_eco_measure.tcl constraints/koshi_ard_func.sdc constraints/koshi_ard_shift.sdc
+	mkdir -p $(BUILD)/koshi_ard/eco
+	scripts/top_eco_measure.sh $(BUILD)/koshi_ard $@
+
 $(BUILD)/koshi_ard/eco/results/6_1_fill.odb: $(BUILD)/koshi_ard/results/6_final.gds flow/scripts/top_eco.tcl \
-		flow/scripts/koshi_ard_eco_targets.tcl
+		flow/scripts/koshi_ard_eco_targets.tcl $(BUILD)/koshi_ard/eco/measure.tcl
 	mkdir -p $(BUILD)/koshi_ard/eco/results
 	$(call orfs,koshi_ard) run ECO_RESULTS_DIR=$(BUILD)/koshi_ard/eco/results LOG_DIR=$(BUILD)/koshi_ard/eco/logs \
-		REPORTS_DIR=$(BUILD)/koshi_ard/eco/reports RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl
+		REPORTS_DIR=$(BUILD)/koshi_ard/eco/reports RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
+		ECO_MEASURE=$(BUILD)/koshi_ard/eco/measure.tcl
 	cp $(BUILD)/koshi_ard/results/6_final.sdc $(BUILD)/koshi_ard/eco/results/6_1_fill.sdc
 	cp $(BUILD)/koshi_ard/results/5_route.sdc $(BUILD)/koshi_ard/eco/results/5_route.sdc
 
@@ -113,10 +126,10 @@ $(1)-routed-abstract: $(addprefix $(BUILD)/$(1)/routed/$(1),.lef _slow.lib _fast
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call routed_abstract_rules,$(partition))))
 
-ROUTED_ABSTRACTS := $(foreach partition,$(PARTITIONS),\
-	$(addprefix $(BUILD)/$(partition)/routed/$(partition),.lef _slow.lib _fast.lib _typ.lib))
 
-# The top reads the routed partitions
+# The top reads the routed partitions. Their placed views carry the unbuffered clock net's
+# latency (over 2 ns at SS), with which the tree builder put 455 BUFx24 on the top's register
+# tree, so the top is not started from them.
 koshi_ard-floorplan koshi_ard-place: $(ROUTED_ABSTRACTS)
 
 # Picture of each routed partition for the run records

@@ -83,7 +83,7 @@ export SKIP_REPORT_METRICS = 1
 
 # Clock tree. The builder takes each partition's clock pin with the insertion
 # delay of its timing view, so the partitions' flops line up with the top's.
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_memory_clocks.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC_FILE = $(SDC_FILE)

@@ -1,22 +1,31 @@
 # ECO edits of the routed top, sourced by flow/scripts/top_eco.tcl after the final extraction
-# is read for each corner. The misses that they answer are those of the first sign-off run on
-# build/koshi_ard/results/6_final.odb (run H, runs/koshi_ard_route.rst, "ECO"):
-#   clocks      port registers of clk_core up to 77 ps after their mean (limit 55.6 ps), all on
-#               two leaves of one trunk net whose far end sees 270 ps of slew; in shift mode the
-#               register domain 640 ps late, behind the tree builder's delay chain on the clock
-#               mux's test input
-#   electrical  73 pins over 150 ps: the test_mode port net (no buffer, case analysis kept the
-#               flow's repair off it), four clock trunk nets, a few long data nets
-#   slack       hold at FF -10.3 ps inside the packer (its gated branch 105 ps after the input
-#               registers), setup at SS -3.8 ps from m_axis_tready, shift-mode hold and removal
-#               behind the late register domain
-# A first round of these edits (four BUFx4 at the clk_reg root, two on the mux's test input, the
-# packer gate's first buffer removed without a replacement, three test_mode buffers) was routed
-# and signed off again (build/koshi_ard/eco, run H ECO 1): the electrical and shift-mode misses
-# mostly went, and its figures set the amounts used here. Each edit names its cells, so that the
-# ECO repeats exactly on the same database.
+# is read for each corner. Every amount comes from the database's own figures: those of
+# scripts/top_eco_measure.sh (one corner and one mode a session, with sign-off's SDC and the
+# final extraction, in ECO_MEASURE) and the slews of this session. Cells are found by their
+# function or by the names that the RTL, synthesis or the top's own clock scripts give them,
+# never by names that the placer or the tree builder chose.
+#
+# The edits answer the misses that sign-off found on run H (runs/koshi_ard_route.rst, "ECO"):
+#   1. clk_reg against clk_core (the project's bar: the means within 30 ps at each corner)
+#   2. the packer's gated branch early against the other clk_core registers
+#   3. test_mode, a port net without a buffer over the slew limit
+#   4. long clock trunks and data nets over the slew limit
+#   5. shift-mode removal from the reset pins, which the tester drives like data
+#   6. hold at the fast and typical corners in both modes, endpoint by endpoint
+# The clock mux's test input, which run H's ECO took off a 16-buffer chain, is now placed by the
+# tree's own scripts (flow/scripts/top_pre_cts.tcl, top_post_cts.tcl).
 
 set eco_block [ord::get_db_block]
+if { ![info exists ::env(ECO_MEASURE)] || ![file exists $::env(ECO_MEASURE)] } {
+  utl::error FLW 993 "ECO: no figures from scripts/top_eco_measure.sh (ECO_MEASURE)."
+}
+source $::env(ECO_MEASURE)
+foreach name {eco_hold(fast,func) eco_hold(fast,shift) eco_hold(typ,func) eco_hold(typ,shift)
+              eco_offset(slow) eco_offset(fast) eco_packer(slow) eco_packer(fast)} {
+  if { ![info exists ::$name] } {
+    utl::error FLW 994 "ECO: $::env(ECO_MEASURE) gives no $name."
+  }
+}
 
 proc eco_inst { name } {
   set inst [$::eco_block findInst $name]
@@ -43,7 +52,116 @@ proc eco_buffer { cell loads args } {
   get_full_name [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
 }
 
-# Loads of a net whose slew at the slow corner is at least a share of the worst load's
+# A buffer taken out: its loads go on its input net
+proc eco_remove_buffer { inst } {
+  set input [[[$inst findITerm A] getNet] getName]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [$::eco_block findNet $input]
+  }
+  if { [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
+    odb::dbNet_destroy $output
+  }
+}
+
+# 1. clk_reg against clk_core. The tree's script sets the number of BUFx4 at the clk_reg root
+# from placement estimates (clkbuf_register_delay_*), and on run H's extraction each took 33 ps at
+# SS and 20 ps at FF, where the two clocks' trees differ. The count that brings the worse of the
+# two corners' offsets closest to zero is taken, from 4 more to all of the tree's removed.
+set ss_step 33.0
+set ff_step 20.0
+set root_net [get_nets -of_objects [get_pins u_clock_div.u_clock_buffer/Y]]
+set root_buffers {}
+while { 1 } {
+  set loads [get_pins -of_objects $root_net -filter "direction == input"]
+  if { [llength $loads] != 1 || ![string match clkbuf_register_delay_* [get_full_name [get_cells -of_objects $loads]]] } {
+    break
+  }
+  set buffer [get_cells -of_objects $loads]
+  lappend root_buffers [get_full_name $buffer]
+  set root_net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
+}
+set best_count 0
+set best_offset [expr {max(abs($::eco_offset(slow)), abs($::eco_offset(fast)))}]
+for { set count [expr {-[llength $root_buffers]}] } { $count <= 4 } { incr count } {
+  set worse [expr {max(abs($::eco_offset(slow) + $count * $ss_step), abs($::eco_offset(fast) + $count * $ff_step))}]
+  if { $worse < $best_offset - 5.0 } {
+    set best_count $count
+    set best_offset $worse
+  }
+}
+utl::info FLW 983 [format "ECO: clk_reg %+.1f ps at SS and %+.1f ps at FF from clk_core, %d root buffers; %+d BUFx4 expected to leave at most %.1f ps." \
+  $::eco_offset(slow) $::eco_offset(fast) [llength $root_buffers] $best_count $best_offset]
+if { $best_count > 0 } {
+  set loads [get_pins -of_objects $root_net -filter "direction == input"]
+  for { set index 0 } { $index < $best_count } { incr index } {
+    set loads [get_pins [eco_buffer BUFx4_ASAP7_75t_R $loads -buffer_name eco_register_delay -net_name eco_register_delay]/A]
+  }
+} else {
+  foreach name [lrange $root_buffers 0 [expr {-$best_count - 1}]] {
+    eco_remove_buffer [eco_inst $name]
+  }
+}
+
+# 2. Packer clock gate. The tree's script balances the packer's gated branch on placement
+# estimates; when the extraction still finds it more than 15 ps ahead of the other clk_core
+# registers at SS, BUFx4 beside the gate's clock pin delay the branch, one for each 33 ps.
+set packer_count [expr {$::eco_packer(slow) < -15.0 ? int(round(-$::eco_packer(slow) / $ss_step)) : 0}]
+set packer_count [expr {max($packer_count, $::eco_packer(slow) < -15.0 ? 1 : 0)}]
+for { set index 0 } { $index < $packer_count } { incr index } {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_packer.u_clock_gate.u_icg/CLK] \
+    -buffer_name eco_gate_delay -net_name eco_gate_delay
+}
+utl::info FLW 984 [format "ECO: packer registers %+.1f ps at SS and %+.1f ps at FF from the other clk_core registers; %d BUFx4 ahead of its gate." \
+  $::eco_packer(slow) $::eco_packer(fast) $packer_count]
+
+# 3. test_mode. The flow's repair skips a port net under case analysis, and on run H its 230 um
+# of wire reached 574 ps of slew. Buffers: one beside the port for the south strip and lane 0,
+# one in the spine for lane 1 and the walk, one for lanes 2 and 3 and the register reset's
+# bypass, and one half-way ahead of each of the last two. The loads that are not partition pins
+# are the test bypasses of the clock mux and the reset synchronizers, found by position: those in
+# the north half go with lanes 2 and 3, the rest with lane 0.
+set north_loads [get_pins {u_lane2/test_mode u_lane3/test_mode}]
+set south_loads [get_pins {u_lane0/test_mode}]
+set middle_loads [get_pins {u_lane1/test_mode u_walk/test_mode}]
+set partition_pins [concat $north_loads $south_loads $middle_loads]
+set half [expr {[[$eco_block getDieArea] yMax] / 2}]
+foreach pin [get_pins -of_objects [get_nets test_mode] -filter "direction == input"] {
+  if { [lsearch -exact [lmap p $partition_pins {get_full_name $p}] [get_full_name $pin]] >= 0 } {
+    continue
+  }
+  lassign [eco_location [[sta::sta_to_db_pin $pin] getInst]] x y
+  if { $y > $half } {
+    lappend north_loads $pin
+  } else {
+    lappend south_loads $pin
+  }
+}
+set north [eco_buffer BUFx6f_ASAP7_75t_R $north_loads -location {66.0 195.0} -buffer_name eco_test_mode_2 -net_name eco_test_mode_2]
+set north_feed [eco_buffer BUFx6f_ASAP7_75t_R [get_pins $north/A] -location {66.0 141.0} \
+  -buffer_name eco_test_mode_12 -net_name eco_test_mode_12]
+set middle [eco_buffer BUFx6f_ASAP7_75t_R [concat $middle_loads [get_pins $north_feed/A]] -location {66.0 88.0} \
+  -buffer_name eco_test_mode_1 -net_name eco_test_mode_1]
+set middle_feed [eco_buffer BUFx6f_ASAP7_75t_R [get_pins $middle/A] -location {50.0 46.0} \
+  -buffer_name eco_test_mode_01 -net_name eco_test_mode_01]
+eco_buffer BUFx6f_ASAP7_75t_R [concat $south_loads [get_pins $middle_feed/A]] -location {33.0 4.0} \
+  -buffer_name eco_test_mode_0 -net_name eco_test_mode_0
+if { [llength [get_pins -of_objects [get_nets test_mode]]] != 1 } {
+  utl::error FLW 991 "ECO: test_mode still drives more than its first buffer."
+}
+utl::info FLW 985 "ECO: test_mode buffered by 5 BUFx6f ([llength $north_loads] loads north, [llength $south_loads] south)."
+
+# 4. Long nets over 140 ps of slew at SS on the final extraction: clock trunks get a BUFx24 at
+# the centre of their far loads, those within 80% of the worst load's slew, and data nets a
+# BUFx6f half-way to them.
 proc eco_far_loads { net share } {
   set loads {}
   set worst 0.0
@@ -60,10 +178,6 @@ proc eco_far_loads { net share } {
   }
   list $worst $far
 }
-
-# A buffer ahead of a net's far loads only: at their centre for a clock trunk, whose load is
-# mostly the leaf buffers' pins, and half-way from the driver for a data net, whose load is
-# mostly wire
 set eco_split_count 0
 proc eco_split { net cell share where } {
   lassign [eco_far_loads $net $share] worst far
@@ -93,87 +207,6 @@ proc eco_split { net cell share where } {
   utl::info FLW 981 [format "ECO: %s (%s) at (%.1f, %.1f) ahead of %d loads of %s, worst slew %.1f ps." \
     $name $cell $x $y [llength $far] [get_full_name $net] $worst]
 }
-
-# 1. Clock mux test input. The tree builder took the mux's test input for one more macro sink and
-# hung it behind 16 BUFx24 (delaybuf_3 to delaybuf_18, 680 ps), so in shift mode the register
-# domain came 640 ps after the core domain's mean. The test input now takes the clock where the
-# divider flop takes it, the clk_core port net, through one BUFx4 that stands for most of the
-# divider's clock-to-output (38 ps at SS in the first round, where two took 76), and the chain goes.
-set mux_pin [[eco_inst _50589_] findITerm A1]
-$mux_pin disconnect
-$mux_pin connect [[[eco_inst {u_clock_div.divided$_DFF_P_}] findITerm CLK] getNet]
-set removed 0
-for { set index 3 } { $index <= 18 } { incr index } {
-  set inst [eco_inst delaybuf_${index}_clk_core]
-  set output [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  if { [llength [$output getITerms]] == 0 } {
-    odb::dbNet_destroy $output
-  }
-  incr removed
-}
-for { set index 3 } { $index <= 18 } { incr index } {
-  set net [$eco_block findNet delaynet_${index}_clk_core]
-  if { $net ne "NULL" && [llength [$net getITerms]] == 0 } {
-    odb::dbNet_destroy $net
-  }
-}
-utl::info FLW 982 "ECO: clock mux test input on the clk_core port net, $removed delay buffers removed."
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins _50589_/A1] \
-  -buffer_name eco_test_clock_0 -net_name eco_test_clock_0
-
-# 2. clk_reg against clk_core. On the final extraction the register domain's mean arrival is
-# 70 ps ahead of the core domain's at SS (the flow's estimate at the tree was -7 ps). A BUFx4 at
-# the root of the clk_reg tree takes 33 to 37 ps at SS there (four took 139 ps in the first round
-# and put clk_reg 75 ps late), so two bring it to within a few ps.
-for { set index 0 } { $index < 2 } { incr index } {
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins clkbuf_0_clk_reg/A] \
-    -buffer_name eco_register_delay_$index -net_name eco_register_delay_$index
-}
-utl::info FLW 983 "ECO: 2 BUFx4 at the root of clk_reg."
-
-# 3. Packer clock gate. Of the two BUFx4 ahead of the gate, the first takes 61 ps at SS and 41 ps
-# at FF on the final extraction (the flow's estimate for both was 7.7 ps), because its input comes
-# at the end of a long trunk wire, and the gated branch came 105 ps after the packer's input
-# registers at FF. Removed alone (first round), it left the packer's port registers 8 to 39 ps
-# ahead of the port registers' mean at SS, against 31 to 51 ps after it for the rest. A BUFx4
-# between the remaining buffer and the gate, on a short wire, adds about 33 ps at SS and centres
-# the port registers (estimate on the first round's extraction: -37 to +31 ps).
-set gate_buffer [eco_inst clkbuf_gate_delay_012086]
-set gate_input [[$gate_buffer findITerm A] getNet]
-set gate_output [[$gate_buffer findITerm Y] getNet]
-set next_pin [[eco_inst clkbuf_gate_delay_112087] findITerm A]
-odb::dbInst_destroy $gate_buffer
-$next_pin disconnect
-$next_pin connect $gate_input
-odb::dbNet_destroy $gate_output
-insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_packer.u_clock_gate.u_icg/CLK] \
-  -buffer_name eco_gate_delay -net_name eco_gate_delay
-utl::info FLW 984 "ECO: first delay buffer ahead of the packer's clock gate replaced by one beside the gate."
-
-# 4. test_mode. The port has no buffer, since the flow's repair skips a net under case analysis,
-# and its 230 um of wire reached 574 ps of slew. Buffers: one beside the port for the south strip
-# and lane 0, one in the spine for lane 1 and the walk, one for lanes 2 and 3 and the register
-# reset's bypass, and one half-way ahead of each of the last two (their inputs, 110 um from the
-# buffer before, still saw 406 and 430 ps in the first round).
-set north [eco_buffer BUFx6f_ASAP7_75t_R [get_pins {u_lane2/test_mode u_lane3/test_mode _50601_/B _50602_/A1}] \
-  -location {66.0 195.0} -buffer_name eco_test_mode_2 -net_name eco_test_mode_2]
-set north_feed [eco_buffer BUFx6f_ASAP7_75t_R [get_pins $north/A] \
-  -location {66.0 141.0} -buffer_name eco_test_mode_12 -net_name eco_test_mode_12]
-set middle [eco_buffer BUFx6f_ASAP7_75t_R [get_pins [list u_lane1/test_mode u_walk/test_mode $north_feed/A]] \
-  -location {66.0 88.0} -buffer_name eco_test_mode_1 -net_name eco_test_mode_1]
-set middle_feed [eco_buffer BUFx6f_ASAP7_75t_R [get_pins $middle/A] \
-  -location {50.0 46.0} -buffer_name eco_test_mode_01 -net_name eco_test_mode_01]
-eco_buffer BUFx6f_ASAP7_75t_R [get_pins [list u_lane0/test_mode _50587_/A $middle_feed/A]] \
-  -location {33.0 4.0} -buffer_name eco_test_mode_0 -net_name eco_test_mode_0
-if { [llength [get_pins -of_objects [get_nets test_mode]]] != 1 } {
-  utl::error FLW 991 "ECO: test_mode still drives more than its first buffer."
-}
-utl::info FLW 985 "ECO: test_mode buffered by 5 BUFx6f."
-
-# 5. Long nets over the slew limit at SS on the final extraction: clock trunks get a BUFx24 at
-# the centre of their far loads, those within 80% of the worst load's slew, and data nets a
-# BUFx6f half-way to them.
 set split_clock {}
 set split_data {}
 foreach net [get_nets *] {
@@ -200,68 +233,89 @@ foreach net $split_clock {
 foreach net $split_data {
   eco_split $net BUFx6f_ASAP7_75t_L 0.8 half-way
 }
+utl::info FLW 986 "ECO: [llength $split_clock] clock nets and [llength $split_data] data nets split."
 
-# 6. Setup at SS, m_axis_tready into the output slice: the OR3x4 on the path (114 ps in RVT)
-# becomes LVT, and the three LVT buffers that fan the ready out to the slice's 240 registers
-# (218 ps in the first round, which missed by 17.5 ps) become SLVT, each in its own footprint.
-replace_cell _39068_ OR3x4_ASAP7_75t_L
-replace_cell place9801 BUFx5_ASAP7_75t_SL
-replace_cell place9799 BUFx5_ASAP7_75t_SL
-replace_cell place9798 BUFx3_ASAP7_75t_SL
-utl::info FLW 986 "ECO: _39068_ to LVT, place9801, place9799 and place9798 to SLVT."
-
-# 7. Shift mode: rst_core_n, which the tester drives like data, reaches the core reset
-# synchronizer 172 ps too early for removal at SS (109 at FF), since those flops are clocked
-# 155 ps after the mean arrival that its budget counts from. Ten BUFx2 after the input buffer
-# delay it about 240 ps at SS and 130 ps at FF. In the functional mode the pin is asynchronous,
-# bounded at 1.111 ns with 966 ps to spare.
-set reset_loads [get_pins -of_objects [get_nets -of_objects [get_pins input152/Y]] -filter "direction == input"]
-for { set index 0 } { $index < 10 } { incr index } {
-  set delay [eco_buffer BUFx2_ASAP7_75t_R $reset_loads -buffer_name eco_reset_delay_$index -net_name eco_reset_delay_$index]
-  set reset_loads [get_pins $delay/A]
+# Hold figures of both modes at the fast and typical corners, by endpoint: the largest lack
+# against each session's margin, and the reset pin that starts it, if any
+set margins {fast 5.0 typ 3.0}
+set lacks [dict create]
+set reset_lacks [dict create rst_core_n 0.0 rst_reg_n 0.0]
+foreach corner {fast typ} {
+  foreach mode {func shift} {
+    foreach end [set ::eco_hold($corner,$mode)] {
+      lassign $end pin slack start
+      set lack [expr {[dict get $margins $corner] - $slack}]
+      if { [dict exists $reset_lacks $start] } {
+        if { $corner eq "fast" } {
+          dict set reset_lacks $start [expr {max([dict get $reset_lacks $start], $lack)}]
+        }
+        continue
+      }
+      set key [list $pin $corner]
+      if { ![dict exists $lacks $key] || [dict get $lacks $key] < $lack } {
+        dict set lacks $key $lack
+      }
+    }
+  }
 }
-utl::info FLW 987 "ECO: 10 BUFx2 after rst_core_n's input buffer."
 
-# 8. Hold on scan inputs. The first round missed hold by up to 25 ps at FF, on scan inputs inside
-# the packer and the core control, and this round clocks the packer about 20 ps later at FF.
-# After the edits above, each scan input whose hold slack from another register is under 5 ps
-# at the fast corner, or negative at the slow one, gets BUFx2 ahead of it, one for each 10 ps
-# that it lacks, unless its setup slack can't spare 30 ps a buffer. Other inputs are left to
-# sign-off's figures: in a trial of this step, this session (the flow's SDC, the new clock nets
-# without parasitics) found the register port's read data 59 to 73 ps short of hold, and paths
-# from ports up to 115 ps short, that the first round's sign-off found met, or within 27 ps.
-set hold_pins [dict create]
-foreach {scene margin} {fast 5.0 slow 0.0} {
-  foreach path_end [find_timing_paths -path_delay min -scenes $scene -slack_max $margin \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    set lack [expr {$margin - [get_property $path_end slack]}]
-    set name [get_full_name $pin]
-    if { [get_property $pin direction] ne "input" || ![string match */SI [get_full_name $pin]] } {
-      continue
-    }
-    set start [get_property $path_end startpoint]
-    if { [llength [get_ports -quiet [get_full_name $start]]] } {
-      continue
-    }
-    if { ![dict exists $hold_pins $name] || [dict get $hold_pins $name] < $lack } {
-      dict set hold_pins $name $lack
-    }
+# 5. Reset pins in shift mode. The tester drives rst_core_n and rst_reg_n like data, and they
+# reach the reset synchronizers too early for removal, because those flops are clocked well after
+# the mean arrival that the budget counts from. BUFx2 after the pin's input buffer delay every
+# load at once: about 13 ps each at FF on run H's extraction. In the functional mode the pins are
+# asynchronous, bounded at one core period.
+foreach port {rst_core_n rst_reg_n} {
+  set lack [dict get $reset_lacks $port]
+  if { $lack <= 0.0 } {
+    continue
+  }
+  set count [expr {int(ceil($lack / 13.0))}]
+  set input_loads [get_pins -of_objects [get_nets $port] -filter "direction == input"]
+  if { [llength $input_loads] != 1 } {
+    utl::error FLW 995 "ECO: $port has [llength $input_loads] loads, not one input buffer."
+  }
+  set input_buffer [get_full_name [get_cells -of_objects $input_loads]]
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins $input_buffer/Y]] -filter "direction == input"]
+  for { set index 0 } { $index < $count } { incr index } {
+    set delay [eco_buffer BUFx2_ASAP7_75t_R $loads -buffer_name eco_${port}_delay -net_name eco_${port}_delay]
+    set loads [get_pins $delay/A]
+  }
+  utl::info FLW 987 [format "ECO: %d BUFx2 after %s's input buffer %s, %.1f ps short at FF." $count $port $input_buffer $lack]
+}
+
+# 6. Hold by endpoint. Each endpoint short of its margin gets BUFx2 ahead of it, as many as the
+# worse corner needs (about 8 ps each at FF and 11 ps at TT, with their wire), unless its setup
+# slack in this session can't spare 30 ps a buffer, or the endpoint is a port.
+set steps {fast 8.0 typ 11.0}
+set counts [dict create]
+dict for {key lack} $lacks {
+  lassign $key pin corner
+  set count [expr {int(ceil($lack / [dict get $steps $corner]))}]
+  if { ![dict exists $counts $pin] || [dict get $counts $pin] < $count } {
+    dict set counts $pin $count
   }
 }
 set hold_count 0
-dict for {name lack} $hold_pins {
-  set count [expr {int(ceil($lack / 10.0))}]
-  set setup [get_property [get_pins $name] slack_max]
-  if { $setup < 30.0 * $count } {
-    utl::warn FLW 990 [format "ECO: %s is %.1f ps short of hold, but has only %.1f ps of setup." $name $lack $setup]
+set hold_pins 0
+dict for {name count} $counts {
+  if { [llength [get_ports -quiet $name]] } {
+    utl::warn FLW 996 "ECO: output port $name is short of hold, and no buffer goes ahead of a port."
     continue
   }
+  if { $count > 8 } {
+    utl::warn FLW 997 "ECO: $name needs $count hold buffers; 8 are put in."
+    set count 8
+  }
+  set setup [get_property [get_pins $name] slack_max]
+  if { $setup < 30.0 * $count } {
+    utl::warn FLW 990 [format "ECO: %s needs %d hold buffers, but has only %.1f ps of setup." $name $count $setup]
+    continue
+  }
+  set loads [get_pins $name]
   for { set index 0 } { $index < $count } { incr index } {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] \
-      -buffer_name eco_hold_$hold_count -net_name eco_hold_$hold_count
+    set loads [get_pins [eco_buffer BUFx2_ASAP7_75t_R $loads -buffer_name eco_hold -net_name eco_hold]/A]
     incr hold_count
   }
-  utl::info FLW 988 [format "ECO: %d BUFx2 ahead of %s, %.1f ps short." $count $name $lack]
+  incr hold_pins
 }
-utl::info FLW 989 "ECO: $hold_count hold buffers."
+utl::info FLW 988 "ECO: $hold_count hold buffers on $hold_pins endpoints."
