@@ -76,6 +76,7 @@ proc eco_remove_buffer { inst } {
 # from placement estimates (clkbuf_register_delay_*), and on run H's extraction each took 33 ps at
 # SS and 20 ps at FF, where the two clocks' trees differ. The count that brings the worse of the
 # two corners' offsets closest to zero is taken, from 4 more to all of the tree's removed.
+# The step estimates are run H's; a change must gain at least 5 ps on the worse corner.
 set ss_step 33.0
 set ff_step 20.0
 set root_net [get_nets -of_objects [get_pins u_clock_div.u_clock_buffer/Y]]
@@ -89,24 +90,38 @@ while { 1 } {
   lappend root_buffers [get_full_name $buffer]
   set root_net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
 }
+# The tree's script may also have put BUFx4 ahead of the divider flop, for its shift-mode skew
+# (clkbuf_divider_delay_*); they delay clk_reg as much, and come out after the root's
+set divider_buffers {}
+set divider_net [get_nets -of_objects [get_pins {u_clock_div.divided$_DFF_P_/CLK}]]
+while { 1 } {
+  set driver [get_pins -quiet -of_objects $divider_net -filter "direction == output"]
+  if { [llength $driver] != 1 || ![string match clkbuf_divider_delay_* [get_full_name [get_cells -of_objects $driver]]] } {
+    break
+  }
+  set buffer [get_cells -of_objects $driver]
+  lappend divider_buffers [get_full_name $buffer]
+  set divider_net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+}
+set removable [concat $root_buffers $divider_buffers]
 set best_count 0
 set best_offset [expr {max(abs($::eco_offset(slow)), abs($::eco_offset(fast)))}]
-for { set count [expr {-[llength $root_buffers]}] } { $count <= 4 } { incr count } {
+for { set count [expr {-[llength $removable]}] } { $count <= 4 } { incr count } {
   set worse [expr {max(abs($::eco_offset(slow) + $count * $ss_step), abs($::eco_offset(fast) + $count * $ff_step))}]
   if { $worse < $best_offset - 5.0 } {
     set best_count $count
     set best_offset $worse
   }
 }
-utl::info FLW 983 [format "ECO: clk_reg %+.1f ps at SS and %+.1f ps at FF from clk_core, %d root buffers; %+d BUFx4 expected to leave at most %.1f ps." \
-  $::eco_offset(slow) $::eco_offset(fast) [llength $root_buffers] $best_count $best_offset]
+utl::info FLW 983 [format "ECO: clk_reg %+.1f ps at SS and %+.1f ps at FF from clk_core, %d root and %d divider buffers; %+d BUFx4 expected to leave at most %.1f ps." \
+  $::eco_offset(slow) $::eco_offset(fast) [llength $root_buffers] [llength $divider_buffers] $best_count $best_offset]
 if { $best_count > 0 } {
   set loads [get_pins -of_objects $root_net -filter "direction == input"]
   for { set index 0 } { $index < $best_count } { incr index } {
     set loads [get_pins [eco_buffer BUFx4_ASAP7_75t_R $loads -buffer_name eco_register_delay -net_name eco_register_delay]/A]
   }
 } else {
-  foreach name [lrange $root_buffers 0 [expr {-$best_count - 1}]] {
+  foreach name [lrange $removable 0 [expr {-$best_count - 1}]] {
     eco_remove_buffer [eco_inst $name]
   }
 }

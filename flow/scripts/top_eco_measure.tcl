@@ -32,7 +32,7 @@ puts $out "# $corner corner, $mode mode: [file tail $::env(ECO_ODB)], [file tail
 
 # Hold
 set ends {}
-set worst 0.0
+set worst 1e9
 foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100000 -endpoint_path_count 1] {
   set pin [get_property $path_end endpoint]
   set slack [get_property $path_end slack]
@@ -41,7 +41,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_pa
   set worst [expr {min($worst, $slack)}]
 }
 puts $out "set ::eco_hold($corner,$mode) [list $ends]"
-puts "ECO MEASURE $corner $mode: [llength $ends] endpoints under $margin ps of hold slack, worst [format %.1f $worst] ps"
+puts "ECO MEASURE $corner $mode: [llength $ends] endpoints under $margin ps of hold slack, worst [expr {[llength $ends] ? [format %.1f $worst] : "none"}] ps"
 
 # Clock offsets, from the rising clock edge at every register's clock pin
 proc mean { values } {

@@ -37,22 +37,6 @@ if { $offset > 15.0 } {
   utl::info FLW 966 [format "Divider on the clk_core port: clk_reg %+.1f ps from clk_core." $offset]
 }
 
-# The divider flop is a clk_core register, and in shift mode, where clk_reg is clk_core through
-# the clock mux's test input, sign-off holds it within 500 ps of the mean of clk_core's port
-# registers. Clocked straight from the port, it was 545 ps ahead of that mean (run H), so two
-# BUFx4 delay it (about 35 ps each at SS on the extraction), and the clk_reg root gets that much
-# fewer below.
-set divider_pin [[[ord::get_db_block] findInst {u_clock_div.divided$_DFF_P_}] findITerm CLK]
-if { [[$divider_pin getNet] getName] eq "clk_core" } {
-  for { set index 0 } { $index < 2 } { incr index } {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins {u_clock_div.divided$_DFF_P_/CLK}] \
-      -buffer_name clkbuf_divider_delay_$index -net_name clknet_divider_delay_$index
-  }
-  estimate_parasitics -placement
-  set offset [register_clock_offset $core_pins $reg_pins]
-  utl::info FLW 943 [format "Two BUFx4 ahead of the divider: clk_reg %+.1f ps from clk_core." $offset]
-}
-
 # The clock mux's test input, which top_pre_cts.tcl took out of the tree, goes on the clk_core
 # port net through one BUFx4, which stands for most of the divider's clock-to-output; so it did
 # in run H's second ECO round, after which the register domain met hold and removal in shift mode.
