@@ -1,4 +1,5 @@
-# Scan chains of a placed level against its chain list (SCAN_CHECK_ODB, SCAN_CHECK_LIST, SCAN_BLOCK_CHAINS)
+# Scan chains of a placed level against its chain list (SCAN_CHECK_ODB, SCAN_CHECK_LIST, SCAN_BLOCK_CHAINS,
+# and SCAN_EXCLUDE, the flops that the level keeps plain)
 
 set chain_targets {ard_lane 2 ard_walk 4 koshi_ard 12}
 set chain_limit 2000
@@ -93,11 +94,15 @@ proc scan_source {net} {
   return ""
 }
 
-# Plain flops left over
+# Plain flops left over, but those that the level's configuration keeps off the chains (SCAN_EXCLUDE)
+set excluded {}
+if {[info exists ::env(SCAN_EXCLUDE)]} {
+  set excluded $::env(SCAN_EXCLUDE)
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {[regexp {^DFFH} $master_name]} {
+  if {[regexp {^DFFH} $master_name] && [lsearch -exact $excluded [$inst getName]] < 0} {
     fail "[$inst getName] is a plain $master_name"
   }
   if {[string match SDFH* $master_name]} {

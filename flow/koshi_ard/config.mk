@@ -59,6 +59,9 @@ export MACRO_ROWS_HALO_Y = 1
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/scripts/top_partitions.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/top_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+# The clock divider's flop drives clk_reg and is clocked from the port ahead of the tree, so it
+# stays off the scan chains (flow/scripts/scan_swap.tcl)
+export SCAN_EXCLUDE = u_clock_div.divided$$_DFF_P_
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/scripts/top_tapcell.tcl
 
 # Power grid: M7 straps over the partitions' M6 pins, a mesh on M8 and M9

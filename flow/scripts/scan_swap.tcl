@@ -16,9 +16,25 @@ if {$scan_enable_net eq "NULL"} {
 
 # Flops to swap
 # The reset synchronizer stages are DFFASRHQN flops, which have no scan twin and stay off the chains.
+# Flops named in SCAN_EXCLUDE stay plain as well: at the top, the clock divider's flop, which the
+# clock scripts clock from the clk_core port ahead of the tree, so that as a chain member its scan
+# output reached the next flop over 600 ps before that flop's clock (run I).
+set excluded {}
+if {[info exists ::env(SCAN_EXCLUDE)]} {
+  set excluded $::env(SCAN_EXCLUDE)
+}
+foreach name $excluded {
+  if {[$block findInst $name] eq "NULL"} {
+    utl::error FLW 905 "scan swap: SCAN_EXCLUDE names $name, which is not an instance of [$block getName]"
+  }
+}
 set plain_flops {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  if {[lsearch -exact $excluded [$inst getName]] >= 0} {
+    utl::info FLW 906 "scan swap: [$inst getName] stays $master_name, off the chains (SCAN_EXCLUDE)"
+    continue
+  }
   if {[string match DFFHQx* $master_name]} {
     utl::error FLW 902 "scan swap: [$inst getName] is $master_name, which has no scan twin; put DFFHQx4 in DONT_USE_CELLS"
   }
