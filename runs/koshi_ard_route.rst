@@ -186,7 +186,7 @@ Run G placed the packer in the spine, as the plan had it, with the ``m_axis_`` p
 Run I: grid and chain order (trial floorplan)
 ---------------------------------------------
 
-The next build of the top (run I) takes three changes, made from the run H figures above. None of them has been routed or signed off yet.
+The next build of the top (run I) takes three changes, made from the run H figures above. The trial below ran them through placement; run I itself is recorded after it.
 
 - Grid (flow/scripts/top_pdn.tcl): one VDD and one VSS M7 strap over each partition's centre, 1 um apart (lanes at x = 33.169 and 34.169 um, the walk at 104.395 and 105.395 um), where the IR analysis draws each partition's current; and M8 and M9 straps 2 um wide, the layers' widest (1.6 um in run H). A first try at 3.2 um stopped with PDN-0107 (M8 at most 2 um wide). A second set of 2 um straps a rail, 3 um beside the first, was added to the same grid and pdngen drew none of it, with no message; it was taken out. So M8 and M9 carry 25% more metal, not the doubled metal of the trial on the solver's script, and the IR figure of run I is not known until its sign-off run.
 - Chain order (flow/scripts/scan_stitch.tcl): in each of the top's 12 chains the partition's chain now comes first and the top's own flops after it, between the partition's scan_out pin and the top's scan_out port. The partitions' scan_in pins keep the connection that the RTL gives them, from the top's scan_in ports, which is what equivalence failed on in run H; the top's scan_out ports are in [[inserted]]. The partitions' own stitch (no hardened blocks inside) takes the same path as before.
@@ -198,4 +198,40 @@ A trial of the floorplan and placement with the partitions' placed views (``PART
 - scan stitch: 5,296 own flops in 12 chains of 1,061 and 1,062 with the partitions' chains. ``u_lane0/scan_in[0]`` is driven by the scan_in port's input buffer, and ``u_lane0/scan_out[0]`` feeds a buffer of the placer's on the way to the top's first flop; the same for ``u_walk``. scripts/check_scan.tcl on the trial's 3_place.odb: "check_scan: koshi_ard passed, 5296 own scan flops in 12 chains".
 - The trial's timing was not read: it uses the placed partitions' views, whose clock pins have no tree.
 
-The partitions were rebuilt from a clean build folder in the same session (``make -j2 layout-ard_lane layout-ard_walk``), the lane to its GDS; the walk's detailed route and ECO had not finished when the session ended, so run I itself has not started.
+Run I: built and routed
+-----------------------
+
+The build folder was empty, so the partitions were built again from synthesis (``make -j2 layout-ard_lane layout-ard_walk``, lane and walk on 4 threads each). Both reproduced their signed-off figures: ``make signoff-ard_lane`` and ``make signoff-ard_walk`` on the rebuilt databases each ended SIGNOFF PASS with 28 checks passed, and wrote the same figures to runs/signoff.csv as before (lane setup +34.9 ps, hold +7.2 ps; walk setup +165.2 ps, hold +4.5 ps), so the file did not change.
+
+Changes made in this build, beyond the grid and chain order above:
+
+- Clock mux test input (flow/scripts/top_pre_cts.tcl, top_post_cts.tcl): the pin ``_50589_/A1`` (the driver of ``u_clock_div.selected``, found by that net) is taken off clk_core before the tree and put back on the clk_core port net through one BUFx4 after it, where run H's second ECO round had put it. The tree builder built no delay chain for it (run H: 16 BUFx24). In shift mode the divider flop is no longer reported by sign-off's port skew (below).
+- Clock divider off the scan chains (flow/scripts/scan_swap.tcl, SCAN_EXCLUDE in flow/koshi_ard/config.mk): with the divider flop as a chain member, stitched next to ``u_clock_div.reg_phase``, the tree stage's hold repair met -695 ps on that scan input (the divider is clocked from the port, the next flop at the end of the tree), could not mend it, and left -342 ps with 1,072 endpoints short. A first try had also put two BUFx4 ahead of the divider for its shift-mode skew (-280 ps and 240 endpoints left); they were taken out. With the divider a plain DFFHQNx1 off the chains, the tree stage's repair inserted 658 hold buffers and left -46.8 ps in the flow's own timing (scan_en free, both corners in one session). The stitch made 12 chains of 1,061 and 1,062 flops (5,295 own flops); scripts/check_scan.tcl passed on 3_place.odb with SCAN_EXCLUDE set and failed without it (the divider then counts as a plain flop).
+- A trial of the top's placement on the placed partitions' views, to start it while the partitions route, was dropped: those views give the clock pins over 2 ns of latency (no tree), and the tree builder answered with 455 BUFx24 on the top's register tree.
+
+Stages (build/koshi_ard, ``make koshi_ard-place`` then ``make koshi_ard-final``): placement 3 threads; clock tree and repair 4 threads (clk_reg +784.6 ps after the tree on placement parasitics, +82.6 ps with the divider on the port, so no root buffers; 2 buffers ahead of the packer's gate; 1 port delay buffer); global route 12 threads with no overflow (14.5% of the resources, 303,008 um), after which the flow's repair reached setup +0.15 ps and hold +3.1 ps in its own timing; detailed route 12 threads, clean after its last round in 27 minutes; final report and GDS. 32,122 standard cells, 4,601.9 um².
+
+.. image:: koshi_ard_routed_i.png
+
+Sign-off before the ECO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/koshi_ard_pre_eco.toml --only timing,ir,equiv,rtl -j 12 --out build/signoff/top_runI`` on build/koshi_ard/results/6_final.odb (commit f343c0d), 5 minutes:
+
+- equiv and rtl pass (6 of 6 each): the partitions' scan_in pins keep their RTL connections.
+- ir: VDD 3.44% (24.1 mV) and VSS 3.67% (25.7 mV), worst in ``u_lane1`` at the solver's load point (33.669, 114.07); run H had 4.69% and 4.86%. The limit is 2%.
+- clocks: the shift-mode port skew passes (the divider flop, 545 ps from the mean in run H, is off the list). In the functional mode three packer input registers are up to 101.5 ps from the clk_core port registers' mean at SS (``u_packer.input_data[239]`` at 516.5 ps, mean 618 ps; limit 55.6 ps).
+- slack: setup -27.6 ps at SS (15 endpoints, core reset flop to ``u_core_control.cfg_quality_map``) and -11.3 ps into ``scan_out[2]``; functional hold -19.5 ps at FF (461 endpoints, the packer's input registers into its buffer entries), -17.3 ps at TT (156), -26.7 ps at SS (84); shift mode: removal -106.8 ps from ``rst_core_n`` at SS, hold from ``rst_core_n`` -41.9 ps at SS and -49.2 ps at TT, output hold on ``s_axil_rdata`` -37 to -47 ps.
+- electrical: up to 91 pins over the slew limit at SS, the worst the test_mode loads ``_50601_/B`` and ``_50602_/A1`` at 554 ps (the port net has no buffer, as in run H).
+- passed: parasitics, corners, exceptions, constrained, sdc.
+
+``scripts/scan_shift_sim.sh koshi_ard`` on run I's routed netlist (with the lane's and the walk's after its ECO): SCAN SHIFT PASS, 12 chains, the longest 1,062 flops in 1,102 shift cycles.
+
+``scripts/measure_level.sh koshi_ard`` on the same database: utilization 81.6%, channels 11.868 and 11.988 um, SLVT 9.1%, hold buffers 5.99% of cell area (3,777), clk_core port registers 635 to 698 ps at SS and 380 to 413 ps at FF; clk_reg -117 ps at SS and -100 ps at FF against clk_core (MEASURE FAIL, bar 30 ps). The tree stage's estimate was +82.6 ps: it misjudges the clk_reg root by about 200 ps (run H's by 63 ps: -7 ps estimated, -70 ps extracted).
+
+ECO figures and first ECO attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO now takes its amounts from the routed database (``scripts/top_eco_measure.sh``: one openroad session for each corner and mode, with sign-off's SDC and the final extraction). On run I it read: hold under the margin at 773 functional and 1,598 shift-mode endpoints at FF (worst -19.5 and -150.0 ps), clk_reg -117.6 ps at SS and -100.0 ps at FF, the packer +55.2 ps at SS and -1.0 ps at FF from the other clk_core registers. Its functional hold agrees with sign-off's (-19.5 ps at FF); its shift-mode figures do not (worst -150.0 ps at FF, against sign-off's -85.2 ps removal and -51.3 ps hold, 563 endpoints), so the measure's shift session must be brought to sign-off's figures before its endpoints are used.
+
+``make koshi_ard-eco`` then planned 4 BUFx4 at the clk_reg root, the five test_mode buffers, 3 clock-trunk and 18 data-net splits, 12 BUFx2 after ``rst_core_n``'s input buffer, and 3,445 hold buffers on 1,342 endpoints, 405 of them scan-enable pins in shift mode and most of the rest the packer's buffer entries one by one. That is more than a tenth of the top's cells, and the run was stopped before legalization (kept as build/koshi_ard/eco_try1, not a result). The next round mends the causes instead: the packer's gated branch comes 55 ps late at SS while its input registers on the free branch come early (the port skew above), so the entries' hold and that skew are answered at the packer's clock, not by buffers on each entry; the shift-mode scan-enable and register-port misses need the hold of those paths read by path, not by endpoint; and per-endpoint buffers are kept for what is left.

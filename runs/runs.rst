@@ -257,3 +257,12 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 0 (routing check); DRC as recorded
      - 4,543.5
      - koshi_ard_route.rst
+   * - koshi_ard I, routed
+     - rebuilt partitions, new grid and chain order, divider off the chains; detailed route clean, GDS; sign-off timing, IR and equivalence before the ECO (equiv and rtl pass, IR 3.44% / 3.67%); ECO not made
+     - -27.6 (sign-off)
+     - -195.9
+     - -19.5 at FF; -106.8 removal in shift mode
+     - 0
+     - 0 (router); sign-off DRC not run
+     - 4,601.9
+     - koshi_ard_route.rst
