@@ -11,7 +11,7 @@
 #   3. test_mode, a port net without a buffer over the slew limit
 #   4. long clock trunks and data nets over the slew limit
 #   5. shift-mode removal from the reset pins, which the tester drives like data
-#   6. hold at the fast and typical corners in both modes, endpoint by endpoint
+#   6. hold at the fast and typical corners in the functional mode, endpoint by endpoint
 # The clock mux's test input, which run H's ECO took off a 16-buffer chain, is now placed by the
 # tree's own scripts (flow/scripts/top_pre_cts.tcl, top_post_cts.tcl).
 
@@ -127,16 +127,44 @@ if { $best_count > 0 } {
 }
 
 # 2. Packer clock gate. The tree's script balances the packer's gated branch on placement
-# estimates; when the extraction still finds it more than 15 ps ahead of the other clk_core
-# registers at SS, BUFx4 beside the gate's clock pin delay the branch, one for each 33 ps.
-set packer_count [expr {$::eco_packer(slow) < -15.0 ? int(round(-$::eco_packer(slow) / $ss_step)) : 0}]
-set packer_count [expr {max($packer_count, $::eco_packer(slow) < -15.0 ? 1 : 0)}]
+# estimates (clkbuf_gate_delay_* ahead of the gate). When the extraction finds the packer's
+# registers more than 15 ps from the other clk_core registers at either corner, BUFx4 beside the gate's
+# clock pin delay the branch; when it finds them late (run I: +55 ps at SS, -1 ps at FF, with
+# its input registers into the buffer entries 19.5 ps short of hold at FF on 461 endpoints), the
+# tree's gate buffers come out.
+set gate_buffers {}
+set gate_net [get_nets -of_objects [get_pins u_packer.u_clock_gate.u_icg/CLK]]
+while { 1 } {
+  set driver [get_pins -quiet -of_objects $gate_net -filter "direction == output"]
+  if { [llength $driver] != 1 || ![string match clkbuf_gate_delay_* [get_full_name [get_cells -of_objects $driver]]] } {
+    break
+  }
+  set buffer [get_cells -of_objects $driver]
+  lappend gate_buffers [get_full_name $buffer]
+  set gate_net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
+}
+# The count is chosen as for clk_reg: the one that brings the worse of the two corners closest to
+# zero, a change gaining at least 5 ps, from 4 more to all of the tree's gate buffers removed.
+set packer_count 0
+set packer_best [expr {max(abs($::eco_packer(slow)), abs($::eco_packer(fast)))}]
+if { $packer_best > 15.0 } {
+  for { set count [expr {-[llength $gate_buffers]}] } { $count <= 4 } { incr count } {
+    set worse [expr {max(abs($::eco_packer(slow) + $count * $ss_step), abs($::eco_packer(fast) + $count * $ff_step))}]
+    if { $worse < $packer_best - 5.0 } {
+      set packer_count $count
+      set packer_best $worse
+    }
+  }
+}
 for { set index 0 } { $index < $packer_count } { incr index } {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins u_packer.u_clock_gate.u_icg/CLK] \
     -buffer_name eco_gate_delay -net_name eco_gate_delay
 }
-utl::info FLW 984 [format "ECO: packer registers %+.1f ps at SS and %+.1f ps at FF from the other clk_core registers; %d BUFx4 ahead of its gate." \
-  $::eco_packer(slow) $::eco_packer(fast) $packer_count]
+foreach name [lrange $gate_buffers 0 [expr {-$packer_count - 1}]] {
+  eco_remove_buffer [eco_inst $name]
+}
+utl::info FLW 984 [format "ECO: packer registers %+.1f ps at SS and %+.1f ps at FF from the other clk_core registers, %d gate buffers; %+d BUFx4 ahead of its gate." \
+  $::eco_packer(slow) $::eco_packer(fast) [llength $gate_buffers] $packer_count]
 
 # 3. test_mode. The flow's repair skips a port net under case analysis, and on run H its 230 um
 # of wire reached 574 ps of slew. Buffers: one beside the port for the south strip and lane 0,
@@ -255,10 +283,20 @@ utl::info FLW 986 "ECO: [llength $split_clock] clock nets and [llength $split_da
 set margins {fast 5.0 typ 3.0}
 set lacks [dict create]
 set reset_lacks [dict create rst_core_n 0.0 rst_reg_n 0.0]
+# Shift-mode endpoints are read for the reset pins only: on run I the measure's shift sessions
+# found far more and far worse misses than sign-off (worst -150 ps against -85 ps removal and
+# -51 ps hold at FF), so they are not buffered one by one. When the packer's gate buffers moved,
+# its buffer entries are left to that edit.
 foreach corner {fast typ} {
   foreach mode {func shift} {
     foreach end [set ::eco_hold($corner,$mode)] {
       lassign $end pin slack start
+      if { $mode eq "shift" && ![dict exists $reset_lacks $start] } {
+        continue
+      }
+      if { $packer_count != 0 && [string match u_packer.u_buffer.entries* $pin] } {
+        continue
+      }
       set lack [expr {[dict get $margins $corner] - $slack}]
       if { [dict exists $reset_lacks $start] } {
         if { $corner eq "fast" } {
