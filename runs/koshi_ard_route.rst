@@ -235,3 +235,5 @@ ECO figures and first ECO attempt
 The ECO now takes its amounts from the routed database (``scripts/top_eco_measure.sh``: one openroad session for each corner and mode, with sign-off's SDC and the final extraction). On run I it read: hold under the margin at 773 functional and 1,598 shift-mode endpoints at FF (worst -19.5 and -150.0 ps), clk_reg -117.6 ps at SS and -100.0 ps at FF, the packer +55.2 ps at SS and -1.0 ps at FF from the other clk_core registers. Its functional hold agrees with sign-off's (-19.5 ps at FF); its shift-mode figures do not (worst -150.0 ps at FF, against sign-off's -85.2 ps removal and -51.3 ps hold, 563 endpoints), so the measure's shift session must be brought to sign-off's figures before its endpoints are used.
 
 ``make koshi_ard-eco`` then planned 4 BUFx4 at the clk_reg root, the five test_mode buffers, 3 clock-trunk and 18 data-net splits, 12 BUFx2 after ``rst_core_n``'s input buffer, and 3,445 hold buffers on 1,342 endpoints, 405 of them scan-enable pins in shift mode and most of the rest the packer's buffer entries one by one. That is more than a tenth of the top's cells, and the run was stopped before legalization (kept as build/koshi_ard/eco_try1, not a result). The next round mends the causes instead: the packer's gated branch comes 55 ps late at SS while its input registers on the free branch come early (the port skew above), so the entries' hold and that skew are answered at the packer's clock, not by buffers on each entry; the shift-mode scan-enable and register-port misses need the hold of those paths read by path, not by endpoint; and per-endpoint buffers are kept for what is left.
+
+The ECO targets were changed so (commit of this record): the packer's gate buffers are counted both ways from both corners' offsets, as the clk_reg root is, and hold buffers go on functional-mode endpoints only, with the packer's entries left to the gate edit. A dry run of the edits on run I (the ECO script up to its edits, build/koshi_ard/results/6_final.odb) planned 4 BUFx4 at the clk_reg root (-117.6 / -100.0 ps expected to end within 20 ps), one of the two gate buffers out (+55.1 / -1.0 ps), the five test_mode buffers, 3 clock-trunk and 18 data-net splits, 12 BUFx2 after ``rst_core_n``'s input buffer and 3 hold buffers on 2 endpoints: 45 new, resized or moved cells, 2,373 nets to route again with their neighbours'. ``make koshi_ard-eco`` with these edits was started at the end of the session; its detailed route left 4,192 violations after its first round and was still in its second after 17 minutes on 12 threads when it was stopped, so no ECO database of run I exists and none of its effects is measured.

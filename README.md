@@ -34,7 +34,7 @@ Figures name the record in runs/ that holds them. Sign-off figures are those of 
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at every level, both partitions' flow through placement with the lane's floorplan and scan checks, and `signoff run --early` at every level. `make LEVEL-place` takes one level through placement, `make LEVEL-final` on to GDS, `make LEVEL-eco` runs the scripted ECO of the walk and the top on their routed databases, and `make signoff` rebuilds every level from synthesis to GDS and runs `signoff` and the project's own checks on each (outside CI). `make signoff` has not yet run end to end from a clean checkout: the levels in this README were built stage by stage with the same targets. Its first step, `make -j2 layout-ard_lane layout-ard_walk`, stopped on a clean build folder until ORFS was made to run each level's stages one at a time; with that change the lane went from synthesis to GDS through it. `scripts/restamp.py`, which the Makefile runs first, gives every unchanged tracked file back the date that make last saw, so that a kept build folder is not rebuilt after a fresh checkout. The walk's ECO names cells of its routed database, so it repeats only on a rebuild that gives the same database (thread counts are fixed for that reason); on the clean rebuild of this checkout it did, and the walk signed off again with the same figures. The top's ECO takes its amounts from its own routed database (`scripts/top_eco_measure.sh`, one openroad session a corner and mode with sign-off's SDC and the final extraction) and finds cells by function or by the names that the RTL, synthesis or the top's clock scripts give them; its first plan on run I (3,445 hold buffers) was stopped, and no ECO database of run I exists. `signoff/koshi_ard_pre_eco.toml` runs sign-off on the top's routed database before the ECO. `make checks-bad` shows each of the project's own checks failing on a broken copy.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at every level, both partitions' flow through placement with the lane's floorplan and scan checks, and `signoff run --early` at every level. `make LEVEL-place` takes one level through placement, `make LEVEL-final` on to GDS, `make LEVEL-eco` runs the scripted ECO of the walk and the top on their routed databases, and `make signoff` rebuilds every level from synthesis to GDS and runs `signoff` and the project's own checks on each (outside CI). `make signoff` has not yet run end to end from a clean checkout: the levels in this README were built stage by stage with the same targets. Its first step, `make -j2 layout-ard_lane layout-ard_walk`, stopped on a clean build folder until ORFS was made to run each level's stages one at a time; with that change the lane went from synthesis to GDS through it. `scripts/restamp.py`, which the Makefile runs first, gives every unchanged tracked file back the date that make last saw, so that a kept build folder is not rebuilt after a fresh checkout. The walk's ECO names cells of its routed database, so it repeats only on a rebuild that gives the same database (thread counts are fixed for that reason); on the clean rebuild of this checkout it did, and the walk signed off again with the same figures. The top's ECO takes its amounts from its own routed database (`scripts/top_eco_measure.sh`, one openroad session a corner and mode with sign-off's SDC and the final extraction) and finds cells by function or by the names that the RTL, synthesis or the top's clock scripts give them; its first plan on run I (3,445 hold buffers) was stopped, the second (45 cells) was stopped in its detailed route when the session ended, and no ECO database of run I exists. `signoff/koshi_ard_pre_eco.toml` runs sign-off on the top's routed database before the ECO. `make checks-bad` shows each of the project's own checks failing on a broken copy.
 
 The tools are those of the machine image: `signoff` (the project's sign-off, required), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. Build output goes to `build/`, which is not committed.
 
