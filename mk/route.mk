@@ -70,8 +70,8 @@ $(addsuffix -final,$(LEVELS)): %-final: $(BUILD)/%/results/6_final.gds
 # buffers by name (flow/scripts/ard_walk_eco_targets.tcl), and its sign-off
 # passes on the result (runs/ard_walk_route.rst). The top's ECO has a script of
 # its own, flow/scripts/top_eco.tcl, whose edits are in
-# flow/scripts/koshi_ard_eco_targets.tcl, with amounts from scripts/top_eco_measure.sh
-# (runs/koshi_ard_route.rst).
+# flow/scripts/koshi_ard_eco_clock.tcl and koshi_ard_eco_hold.tcl, with amounts from
+# scripts/top_eco_measure.sh (runs/koshi_ard_route.rst).
 ECO_LEVELS := ard_walk koshi_ard
 final_work = $(if $(filter $(1),$(ECO_LEVELS)),/eco)
 .PHONY: $(addsuffix -eco,$(ECO_LEVELS))
@@ -83,23 +83,45 @@ $(BUILD)/%/eco/results/6_1_fill.odb: $(BUILD)/%/results/6_final.gds flow/scripts
 	cp $(BUILD)/$*/results/6_final.sdc $(BUILD)/$*/eco/results/6_1_fill.sdc
 	cp $(BUILD)/$*/results/5_route.sdc $(BUILD)/$*/eco/results/5_route.sdc
 
-# The top's edits take their amounts from its own routed database: hold, clock offsets and the
-# packer's branch, timed one corner and one mode a session with sign-off's SDC
-$(BUILD)/koshi_ard/eco/measure.tcl: $(BUILD)/koshi_ard/results/6_final.gds scripts/top_eco_measure.sh \
+# The top's ECO runs in two steps (flow/scripts/koshi_ard_eco_clock.tcl, koshi_ard_eco_hold.tcl,
+# with koshi_ard_eco_common.tcl): the clock step on
+# the routed top in build/koshi_ard/eco_clock, then the hold step on its extracted result in
+# build/koshi_ard/eco. Each takes its amounts from the database before it: hold, clock offsets
+# and the packer's branch, timed one corner and one mode a session with sign-off's SDC.
+$(BUILD)/koshi_ard/eco_clock/measure.tcl: $(BUILD)/koshi_ard/results/6_final.gds scripts/top_eco_measure.sh \
 		flow/scripts/top_eco_measure.tcl constraints/koshi_ard_func.sdc constraints/koshi_ard_shift.sdc
-	mkdir -p $(BUILD)/koshi_ard/eco
+	mkdir -p $(BUILD)/koshi_ard/eco_clock
 	scripts/top_eco_measure.sh $(BUILD)/koshi_ard $@
 
-$(BUILD)/koshi_ard/eco/results/6_1_fill.odb: $(BUILD)/koshi_ard/results/6_final.gds flow/scripts/top_eco.tcl \
-		flow/scripts/koshi_ard_eco_targets.tcl $(BUILD)/koshi_ard/eco/measure.tcl
-	mkdir -p $(BUILD)/koshi_ard/eco/results
-	$(call orfs,koshi_ard) run ECO_RESULTS_DIR=$(BUILD)/koshi_ard/eco/results LOG_DIR=$(BUILD)/koshi_ard/eco/logs \
-		REPORTS_DIR=$(BUILD)/koshi_ard/eco/reports RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
-		ECO_MEASURE=$(BUILD)/koshi_ard/eco/measure.tcl
-	cp $(BUILD)/koshi_ard/results/6_final.sdc $(BUILD)/koshi_ard/eco/results/6_1_fill.sdc
-	cp $(BUILD)/koshi_ard/results/5_route.sdc $(BUILD)/koshi_ard/eco/results/5_route.sdc
+$(BUILD)/koshi_ard/eco_clock/results/6_1_fill.odb: $(BUILD)/koshi_ard/results/6_final.gds flow/scripts/top_eco.tcl \
+		flow/scripts/koshi_ard_eco_common.tcl flow/scripts/koshi_ard_eco_clock.tcl $(BUILD)/koshi_ard/eco_clock/measure.tcl
+	mkdir -p $(BUILD)/koshi_ard/eco_clock/results
+	$(call orfs,koshi_ard) run ECO_RESULTS_DIR=$(BUILD)/koshi_ard/eco_clock/results LOG_DIR=$(BUILD)/koshi_ard/eco_clock/logs \
+		REPORTS_DIR=$(BUILD)/koshi_ard/eco_clock/reports RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
+		ECO_MEASURE=$(BUILD)/koshi_ard/eco_clock/measure.tcl ECO_STEP=clock
+	cp $(BUILD)/koshi_ard/results/6_final.sdc $(BUILD)/koshi_ard/eco_clock/results/6_1_fill.sdc
+	cp $(BUILD)/koshi_ard/results/5_route.sdc $(BUILD)/koshi_ard/eco_clock/results/5_route.sdc
 
+$(BUILD)/koshi_ard/eco_clock/results/6_final.gds: $(BUILD)/koshi_ard/eco_clock/results/6_1_fill.odb flow/scripts/final_corners.tcl
+	$(call orfs,koshi_ard,/eco_clock) do-6_final.sdc do-6_report do-gds
+
+$(BUILD)/koshi_ard/eco/measure.tcl: $(BUILD)/koshi_ard/eco_clock/results/6_final.gds scripts/top_eco_measure.sh \
+		flow/scripts/top_eco_measure.tcl constraints/koshi_ard_func.sdc constraints/koshi_ard_shift.sdc
+	mkdir -p $(BUILD)/koshi_ard/eco
+	scripts/top_eco_measure.sh $(BUILD)/koshi_ard/eco_clock $@
+
+$(BUILD)/koshi_ard/eco/results/6_1_fill.odb: $(BUILD)/koshi_ard/eco_clock/results/6_final.gds flow/scripts/top_eco.tcl \
+		flow/scripts/koshi_ard_eco_common.tcl flow/scripts/koshi_ard_eco_hold.tcl $(BUILD)/koshi_ard/eco/measure.tcl
+	mkdir -p $(BUILD)/koshi_ard/eco/results
+	$(call orfs,koshi_ard,/eco_clock) run ECO_RESULTS_DIR=$(BUILD)/koshi_ard/eco/results LOG_DIR=$(BUILD)/koshi_ard/eco/logs \
+		REPORTS_DIR=$(BUILD)/koshi_ard/eco/reports RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
+		ECO_MEASURE=$(BUILD)/koshi_ard/eco/measure.tcl ECO_STEP=hold
+	cp $(BUILD)/koshi_ard/eco_clock/results/6_final.sdc $(BUILD)/koshi_ard/eco/results/6_1_fill.sdc
+	cp $(BUILD)/koshi_ard/eco_clock/results/5_route.sdc $(BUILD)/koshi_ard/eco/results/5_route.sdc
+
+$(BUILD)/koshi_ard/eco_clock/results/6_1_fill.odb $(BUILD)/koshi_ard/eco_clock/results/6_final.gds: NUM_CORES = $(TOP_ROUTE_CORES)
 $(BUILD)/koshi_ard/eco/results/6_1_fill.odb $(BUILD)/koshi_ard/eco/results/6_final.gds: NUM_CORES = $(TOP_ROUTE_CORES)
+.PRECIOUS: $(BUILD)/koshi_ard/eco_clock/results/6_1_fill.odb $(BUILD)/koshi_ard/eco_clock/results/6_final.gds
 
 $(BUILD)/%/eco/results/6_final.gds: $(BUILD)/%/eco/results/6_1_fill.odb flow/scripts/final_corners.tcl
 	$(call orfs,$*,/eco) do-6_final.sdc do-6_report do-gds

@@ -88,9 +88,11 @@ if { $::env(MEASURE_PART) eq "layout" } {
       }
 
       # Hold buffers
-      # repair_timing -hold names every buffer it inserts hold<N>, and the HB cells are delay cells
-      # that only hold fixing uses.
-      if { [regexp {^hold[0-9]+$} [$inst getName]] || [string match HB* $name] } {
+      # repair_timing -hold names every buffer it inserts hold<N>, the HB cells are delay cells
+      # that only hold fixing uses, and the top's ECO names its hold buffers eco_hold<N> and the
+      # delay buffers after a reset pin's input buffer (a removal fix) eco_rst_*_delay<N>.
+      if { [regexp {^(eco_)?hold[0-9]+$} [$inst getName]] || [regexp {^eco_rst_[a-z_]+_delay[0-9]+$} [$inst getName]]
+           || [string match HB* $name] } {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
         dict incr hold_masters $name

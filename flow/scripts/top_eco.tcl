@@ -1,5 +1,5 @@
-# ECO on the routed top: the edits of flow/scripts/koshi_ard_eco_targets.tcl, then incremental
-# routing. Writes ECO_RESULTS_DIR/6_1_fill.odb for the flow's final report and GDS.
+# ECO on the routed top: the edits of one step (ECO_STEP: flow/scripts/koshi_ard_eco_clock.tcl or
+# koshi_ard_eco_hold.tcl), then routing. Writes ECO_RESULTS_DIR/6_1_fill.odb for the flow's final report and GDS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -37,7 +37,7 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-source $::env(PROJECT_DIR)/flow/scripts/$::env(DESIGN_NAME)_eco_targets.tcl
+source $::env(PROJECT_DIR)/flow/scripts/$::env(DESIGN_NAME)_eco_$::env(ECO_STEP).tcl
 report_check_types -max_slew -max_capacitance -violators
 
 # Placement of new and resized cells. Every other cell is locked, so that only their

@@ -1,7 +1,7 @@
 # Figures for the top's ECO from the routed database, one corner and one mode a session, the
 # way sign-off times it: the mode's own SDC, one corner's Liberty, the final extraction and
 # propagated clocks. Run by scripts/top_eco_measure.sh, which gathers the sessions' figures into
-# one Tcl file that flow/scripts/koshi_ard_eco_targets.tcl sources.
+# one Tcl file that the ECO steps (flow/scripts/koshi_ard_eco_clock.tcl, koshi_ard_eco_hold.tcl) source.
 #
 # Each session writes to ECO_OUT:
 #   hold        endpoints whose hold slack is under ECO_HOLD_MARGIN ps, with their slack
