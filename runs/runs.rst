@@ -284,3 +284,12 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 0 (router); sign-off drc and lvs pass
      - 4,643.7
      - koshi_ard_route.rst
+   * - koshi_ard J, two-step ECO
+     - clock step (48 cells) and hold step (395 cells) on run J's routed top, each routed clean; whole sign-off run recorded (SIGNOFF OPEN, only slack open: two port paths)
+     - -9.6
+     - -9.6
+     - +0.56 (both modes, every corner; removal and output hold met)
+     - 0
+     - 0 (router); sign-off drc DRC_RESULT, lvs pass
+     - 4,656.5
+     - koshi_ard_route.rst

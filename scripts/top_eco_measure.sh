@@ -30,9 +30,12 @@ flow_settings() {
     WORK_HOME="$logs/orfs" "print-$1" | sed -n "s/^$1: //p"
 }
 
-# Hold is read at the fast and typical corners in both modes, the clock offsets at the slow and
-# fast corners in the functional mode. The margin is the hold slack that the ECO leaves.
-sessions="fast:func:5 fast:shift:5 typ:func:3 typ:shift:3 slow:func:0"
+# Hold is read at the fast and typical corners in both modes, setup and the clock offsets at the
+# slow corner in the functional mode, the offsets at the fast corner too. The margin is the hold
+# slack under which endpoints are listed: the ECO leaves 5 ps at FF and 3 ps at TT, and 10 ps more
+# on paths from input ports in shift mode, whose budget moves with the port registers' mean, so
+# the shift sessions list 10 ps further.
+sessions="fast:func:5 fast:shift:15 typ:func:3 typ:shift:13 slow:func:0"
 pids=()
 for session in $sessions; do
   IFS=: read -r corner mode margin <<<"$session"

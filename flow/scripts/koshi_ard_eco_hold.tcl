@@ -14,6 +14,9 @@ proc eco_pin_location { pin } {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 proc eco_split { net cell share where } {
+  if { [dict exists $::eco_setup_nets [get_full_name $net]] } {
+    set cell BUFx12f_ASAP7_75t_SL
+  }
   lassign [eco_far_loads $net $share] worst far
   if { [llength $far] == 0 } {
     return
@@ -40,6 +43,52 @@ proc eco_split { net cell share where } {
   utl::info FLW 981 [format "ECO: %s (%s) at (%.1f, %.1f) ahead of %d loads of %s, worst slew %.1f ps." \
     $name $cell $x $y [llength $far] [get_full_name $net] $worst]
 }
+
+# Setup into a partition's pin. The measure lists the slow corner's setup endpoints under 0 ps with
+# the cells that drive each one's worst path. Its port paths are timed from the SDC's clock edge,
+# where sign-off counts from the port registers' mean, so its slacks on them differ from sign-off's
+# (on run J's clock step, scan_in[11] into the walk's scan_in[3] pin: -0.8 ps here, -29.8 ps at
+# sign-off after the hold step), but the paths are the same. On each path that ends at a
+# partition's input pin, every buffer goes to SLVT one drive up, and a split of one of its nets is
+# a BUFx12f SLVT. On run J that path runs 330 um, from the scan_in[11] port on the south edge to the
+# walk's north-west corner.
+if { ![info exists ::eco_setup(slow,func)] } {
+  utl::error FLW 977 "ECO: $::env(ECO_MEASURE) gives no eco_setup(slow,func)."
+}
+set block_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if { [$master isBlock] } {
+      lappend block_masters [$master getName]
+    }
+  }
+}
+set upsize {BUFx2 BUFx4 BUFx3 BUFx4 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx12f BUFx8 BUFx12f
+            BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24 BUFx24 BUFx24}
+set eco_setup_nets [dict create]
+set setup_resized 0
+foreach end $::eco_setup(slow,func) {
+  lassign $end pin slack cells
+  set load [get_pins -quiet $pin]
+  if { [llength $load] != 1 || [get_property [get_cells -of_objects $load] ref_name] ni $block_masters } {
+    continue
+  }
+  foreach name $cells {
+    if { [string first {[} $name] >= 0 } {
+      continue
+    }
+    set inst [get_cells -quiet $name]
+    if { [llength $inst] != 1 || ![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(R|L|SL)$} [get_property $inst ref_name] -> size vt] } {
+      continue
+    }
+    dict set eco_setup_nets [get_full_name [get_nets -of_objects [get_pins $name/Y]]] 1
+    set target [dict get $upsize $size]_ASAP7_75t_SL
+    replace_cell $inst $target
+    incr setup_resized
+  }
+  utl::info FLW 976 [format "ECO: setup into %s at %.2f ps in the measure; buffers of its path to SLVT one drive up." $pin $slack]
+}
+utl::info FLW 975 "ECO: $setup_resized buffers resized on setup paths into partition pins."
 
 eco_long_nets
 

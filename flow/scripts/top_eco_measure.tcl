@@ -5,6 +5,7 @@
 #
 # Each session writes to ECO_OUT:
 #   hold        endpoints whose hold slack is under ECO_HOLD_MARGIN ps, with their slack
+#   setup       at the slow corner, endpoints under 0 ps of setup slack, with the cells of the path
 #   offset      mean clk_reg less mean clk_core over all registers (functional mode)
 #   packer      mean of the packer's clk_core registers less that of the other clk_core registers
 
@@ -42,6 +43,24 @@ foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_pa
 }
 puts $out "set ::eco_hold($corner,$mode) [list $ends]"
 puts "ECO MEASURE $corner $mode: [llength $ends] endpoints under $margin ps of hold slack, worst [expr {[llength $ends] ? [format %.1f $worst] : "none"}] ps"
+
+# Setup at the slow corner: each endpoint under 0 ps, with its slack and the cells that drive
+# its worst path
+if { $corner eq "slow" } {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if { [sta::is_object $pin] && [sta::object_type $pin] eq "Pin" && [get_property $pin direction] eq "output" } {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    lappend ends [list [get_full_name [get_property $path_end endpoint]] [format %.2f [get_property $path_end slack]] $cells]
+  }
+  puts $out "set ::eco_setup($corner,$mode) [list $ends]"
+  puts "ECO MEASURE $corner $mode: [llength $ends] endpoints under 0 ps of setup slack"
+}
 
 # Clock offsets, from the rising clock edge at every register's clock pin
 proc mean { values } {
