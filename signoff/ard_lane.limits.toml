@@ -32,3 +32,8 @@ fakeregfile_64x64 = 1.5
 [[goal]]
 figure = "bench_lane_excess_cycles"
 max = 0
+
+# Outline at RTL freeze: 63.45 x 59.94 um, from the lane's 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3804

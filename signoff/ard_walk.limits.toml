@@ -35,3 +35,8 @@ max = 11
 [[goal]]
 figure = "bench_walk_gap_cycles"
 max = 0
+
+# Outline at RTL freeze: 55.026 x 275.13 um, from the walk's 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15140

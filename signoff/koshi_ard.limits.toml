@@ -61,3 +61,8 @@ input_ns = [0.0, 0.890]
 output_ns = [0.0, 0.890]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Outline at RTL freeze: 134.352 x 333.078 um, set by the partitions at their starting utilizations and channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 44750

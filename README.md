@@ -6,7 +6,7 @@ koshi-ard is the aligned-read decoder of a genomic storage card controller. Comp
 
 ![The routed lane](runs/ard_lane_routed.png)
 
-The lane and the reference walk are routed and signed off (SIGNOFF PASS), the walk after a scripted ECO on its routed database (runs/ard_walk_route.rst); both were rebuilt from an empty build folder and signed off again with the same figures. The top's latest build, run J (runs/koshi_ard_route.rst), has a power grid over the partitions' centres and bump columns beside the lanes (static IR drop 1.76% / 1.77% against the top's 2%). It is routed clean, and its scripted ECO runs in three steps, each routed clean and extracted before the next is measured: a clock step, a hold step and a setup step, which moves no cell and takes the cells of the paths under 5 ps of setup slack to SLVT and their long wires onto M4 to M7. The whole `signoff run` of the setup step's database ends SIGNOFF PASS with 28 checks passed (runs/signoff.csv): setup +8.5 ps at SS, hold +0.56 ps, both modes at every corner, with drc, lvs, ir, equiv, rtl, gatesim, clocks and electrical among the passes, and signoff/pending is empty. So every level is signed off. `make signoff` has not yet run end to end from a clean checkout, and the project's flat timing still fails on port paths (below). The RTL is frozen (doc/plan.rst, "RTL freeze").
+The lane and the reference walk are routed and signed off (SIGNOFF PASS), the walk after a scripted ECO on its routed database (runs/ard_walk_route.rst); both were rebuilt from an empty build folder and signed off again with the same figures. The top's latest build, run J (runs/koshi_ard_route.rst), has a power grid over the partitions' centres and bump columns beside the lanes (static IR drop 1.76% / 1.77% against the top's 2%). It is routed clean, and its scripted ECO runs in three steps, each routed clean and extracted before the next is measured: a clock step, a hold step and a setup step, which moves no cell and takes the cells of the paths under 5 ps of setup slack to SLVT and their long wires onto M4 to M7. The whole `signoff run` of the setup step's database ends SIGNOFF PASS with 28 checks passed (runs/signoff.csv): setup +8.5 ps at SS, hold +0.56 ps, both modes at every corner, with drc, lvs, ir, equiv, rtl, gatesim, clocks and electrical among the passes, Each level has thus passed its own whole sign-off run, but the design is not signed off. By the statement of work that takes one `make signoff` from a clean checkout with SIGNOFF PASS at every level and the project's own scripts passing, and `make signoff` has not yet run end to end, while the project's flat timing fails on port paths (below, and listed in signoff/pending). The RTL is frozen (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
