@@ -62,6 +62,11 @@ set_output_delay {*}$core_outside -min 0 [get_ports reg_phase]
 # Scan chains, half the period outside
 set_input_delay {*}$core_outside -max 555 [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# With scan_en at 0 no scan flop samples its SI pin, so nothing that enters on scan_in is captured in this
+# mode. The cells' SI checks hold only while SE is 1, but OpenSTA also times their unconditioned arc, so setup
+# from these ports is declared false here. Hold stays timed, as at every clocked port, and
+# scripts/flat_timing.sh checks that every endpoint that scan_in reaches is an SI pin whose SE is held at 0.
+set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 555 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 

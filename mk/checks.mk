@@ -29,7 +29,9 @@ check-flat-timing-placed:
 # Each script must stop on its broken copy with the failure named here, not
 # on some other error.
 .PHONY: checks-bad bad-four-state bad-scan-open bad-scan-length bad-measure-slvt bad-measure-channel bad-flat-timing
-checks-bad: bad-four-state bad-scan-open bad-scan-length bad-measure-slvt bad-measure-channel bad-flat-timing
+.PHONY: bad-flat-hold bad-flat-scan
+checks-bad: bad-four-state bad-scan-open bad-scan-length bad-measure-slvt bad-measure-channel bad-flat-timing \
+	bad-flat-hold bad-flat-scan
 
 # RTL whose s_axil_rvalid keeps its value through reset
 bad-four-state:
@@ -99,3 +101,25 @@ bad-flat-timing:
 	! scripts/flat_timing.sh $(BAD)/flat_timing $(BAD)/flat_timing/out >$(BAD)/flat_timing.log
 	cat $(BAD)/flat_timing.log
 	grep -q '^FLAT FAIL no parasitics of koshi_ard' $(BAD)/flat_timing.log
+
+# The routed top before its ECO, which misses hold at FF, with the partitions as built
+bad-flat-hold:
+	rm -rf $(BAD)/flat_hold
+	mkdir -p $(BAD)/flat_hold/koshi_ard
+	ln -s $(CURDIR)/build/ard_lane $(CURDIR)/build/ard_walk $(BAD)/flat_hold/
+	ln -s $(CURDIR)/build/koshi_ard/results $(BAD)/flat_hold/koshi_ard/results
+	! scripts/flat_timing.sh $(BAD)/flat_hold $(BAD)/flat_hold/out >$(BAD)/flat_hold.log
+	cat $(BAD)/flat_hold.log
+	grep -q '^func *fast *hold .*FAIL' $(BAD)/flat_hold.log
+
+# The signed-off layouts with the functional SDC's case analysis on scan_en left out
+bad-flat-scan:
+	rm -rf $(BAD)/flat_scan
+	mkdir -p $(BAD)/flat_scan
+	cp constraints/koshi_ard_*.sdc $(BAD)/flat_scan/
+	sed -i 's/^set_case_analysis 0 \[get_ports {test_mode scan_en}\]/set_case_analysis 0 [get_ports test_mode]/' \
+	  $(BAD)/flat_scan/koshi_ard_func.sdc
+	! cmp -s constraints/koshi_ard_func.sdc $(BAD)/flat_scan/koshi_ard_func.sdc
+	! FLAT_CONSTRAINTS=$(BAD)/flat_scan scripts/flat_timing.sh build $(BAD)/flat_scan/out >$(BAD)/flat_scan.log
+	cat $(BAD)/flat_scan.log
+	grep -q '^func *slow *scan_in reaches .*held by SE = 0' $(BAD)/flat_scan.log

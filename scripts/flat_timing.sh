@@ -25,6 +25,9 @@ rm -rf "$out"
 mkdir -p "$out"
 
 levels="ard_lane ard_walk koshi_ard"
+
+# FLAT_CONSTRAINTS names another folder of the top's SDCs, for a run on a broken copy
+constraints=$(realpath -m "${FLAT_CONSTRAINTS:-$project/constraints}")
 instances="u_lane0:ard_lane u_lane1:ard_lane u_lane2:ard_lane u_lane3:ard_lane u_walk:ard_walk"
 
 # Liberty of every cell and memory, from the flow settings of a level
@@ -36,6 +39,7 @@ flow_setting() {
 # Netlists: sign-off's layout netlist of each level, else the flow's final one (the ECO's first).
 # A trial writes each level's netlist and placement estimate from its latest database.
 declare -A netlist
+declare -A database
 declare -A trial_spef
 for level in $levels; do
   if [ $placed -eq 1 ]; then
@@ -63,10 +67,13 @@ EOF
     trial_spef[$level]=$out/$level.spef
   elif [ -f "$build/signoff/$level/layout/final.v" ]; then
     netlist[$level]=$build/signoff/$level/layout/final.v
+    database[$level]=$build/signoff/$level/layout/final.odb
   elif [ -f "$build/$level/eco/results/6_final.v" ]; then
     netlist[$level]=$build/$level/eco/results/6_final.v
+    database[$level]=$build/$level/eco/results/6_final.odb
   elif [ -f "$build/$level/results/6_final.v" ]; then
     netlist[$level]=$build/$level/results/6_final.v
+    database[$level]=$build/$level/results/6_final.odb
   else
     fail "no routed netlist of $level in $build/signoff/$level/layout or $build/$level/results: not routed yet"
   fi
@@ -98,7 +105,7 @@ clocks=propagated
 failures=0
 printf '%-6s %-5s %-6s %10s %12s  %s\n' mode corner check wns_ps tns_ps result
 for mode in func shift; do
-  sdc=$project/constraints/koshi_ard_$mode.sdc
+  sdc=$constraints/koshi_ard_$mode.sdc
   [ -f "$sdc" ] || fail "no $sdc"
   for corner in slow fast; do
     case $corner in
@@ -119,9 +126,29 @@ for mode in func shift; do
       spefs="$spefs $instance $spef"
     done
 
+    # Sign-off's port budget references, from the top with its partitions as macros
+    flat_sdc=$sdc
+    references=""
+    if [ $placed -eq 0 ]; then
+      references=$out/references_${mode}_$corner.txt
+      reference_log=$out/references_${mode}_$corner.log
+      [ -f "${database[koshi_ard]}" ] || fail "no database ${database[koshi_ard]} beside the top's netlist"
+      top_libraries=$(flow_setting koshi_ard $setting; flow_setting koshi_ard ADDITIONAL_LIBS)
+      FLAT_ODB="${database[koshi_ard]}" FLAT_LIBS="$top_libraries" FLAT_SPEF="$top_spef" FLAT_SDC="$sdc" \
+        FLAT_OUT="$references" timeout 1800 openroad -exit -no_init -no_splash scripts/flat_reference.tcl \
+        >"$reference_log" 2>&1
+      grep -q '^FLAT DONE' "$reference_log" || fail "the reference session of $mode at $corner failed (see $reference_log)"
+      flat_sdc=$out/koshi_ard_${mode}_$corner.sdc
+      sed 's/\[at_mean_arrival \([A-Za-z0-9_]*\)\]/[flat_reference \1]/g' "$sdc" >"$flat_sdc"
+      ! grep -q at_mean_arrival "$flat_sdc" || fail "an at_mean_arrival call in $sdc was left unreplaced"
+      [ "$(grep -c 'flat_reference' "$flat_sdc")" = "$(grep -c 'at_mean_arrival' "$sdc")" ] \
+        || fail "the references replaced in $flat_sdc don't match $sdc"
+    fi
+
     log=$out/${mode}_$corner.log
     FLAT_LIBS="$libraries" FLAT_NETLISTS="${netlist[ard_lane]} ${netlist[ard_walk]} ${netlist[koshi_ard]}" \
-      FLAT_SDC="$sdc" FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT="$out" FLAT_SPEF="$spefs" FLAT_CLOCKS="$clocks" \
+      FLAT_SDC="$flat_sdc" FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_OUT="$out" FLAT_SPEF="$spefs" FLAT_CLOCKS="$clocks" \
+      FLAT_REFERENCES="$references" \
       timeout 3600 sta -no_init -no_splash -exit scripts/flat_timing.tcl >"$log" 2>&1
     if ! grep -q '^FLAT DONE' "$log"; then
       failures=$((failures + 1))
@@ -136,6 +163,15 @@ for mode in func shift; do
       fi
       printf '%-6s %-5s %-6s %10s %12s  %s\n' "$mode" "$corner" "$check" "$wns" "$tns" "$result"
     done < <(grep '^FLAT [a-z]* [a-z]* \(setup\|hold\) ' "$log")
+    if [ $mode = func ]; then
+      endpoints=""
+      held=""
+      read -r endpoints held < <(sed -n "s/^FLAT $mode $corner scan_in endpoints \([0-9]*\) held \([0-9]*\)$/\1 \2/p" "$log")
+      if [ -z "${endpoints:-}" ] || [ "$endpoints" = 0 ] || [ "$held" != "$endpoints" ]; then
+        echo "$mode   $corner  scan_in reaches ${endpoints:-unknown} endpoints, ${held:-unknown} of them SI pins held by SE = 0 (see $log)"
+        failures=$((failures + 1))
+      fi
+    fi
     unannotated=$(sed -n "s/^FLAT $mode $corner unannotated //p" "$log")
     if [ "$unannotated" != 0 ]; then
       echo "$mode   $corner  ${unannotated:-unknown} loaded drivers without parasitics (see $log)"

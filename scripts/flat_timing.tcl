@@ -30,6 +30,30 @@ foreach {path spef} $::env(FLAT_SPEF) {
   }
 }
 
+# Port budgets take sign-off's reference register. Left to at_mean_arrival, a flat session would
+# average the clock arrival over the partitions' registers as well, which sign-off sees only as
+# macros, and pick a register inside the walk: on run J after its ECO, input ports then missed hold
+# by up to 7.4 ps at FF where sign-off meets it. flat_timing.sh finds the register in a session of
+# the top alone and gives the SDC [flat_reference CLOCK] in place of [at_mean_arrival CLOCK].
+set references {}
+if { [info exists ::env(FLAT_REFERENCES)] && $::env(FLAT_REFERENCES) ne "" } {
+  set stream [open $::env(FLAT_REFERENCES)]
+  while { [gets $stream line] >= 0 } {
+    dict set references [lindex $line 0] [lindex $line 1]
+  }
+  close $stream
+}
+proc flat_reference { clock } {
+  if { ![dict exists $::references $clock] } {
+    error "no reference register for $clock"
+  }
+  set pin [get_pins -quiet [dict get $::references $clock]]
+  if { [llength $pin] != 1 } {
+    error "reference pin [dict get $::references $clock] of $clock not found in the flat netlist"
+  }
+  list -clock $clock -reference_pin $pin
+}
+
 # The SDC's port budgets follow the tree once it is built
 if { $::env(FLAT_CLOCKS) eq "propagated" } {
   set ::clock_tree_built 1
@@ -82,11 +106,43 @@ while { [gets $stream line] >= 0 } {
 close $stream
 puts "FLAT $mode $corner unannotated $unannotated"
 
+# Scan inputs in the functional mode: the SDC declares their setup false, which stands only while
+# every endpoint that they reach is a scan flop's SI with SE held at 0
+if { $mode eq "func" } {
+  set endpoints [get_fanout -from [get_ports scan_in*] -endpoints_only -flat -trace_arcs all]
+  set held 0
+  foreach pin $endpoints {
+    set name [get_full_name $pin]
+    set enable {}
+    if { [regexp {^(.*)/SI$} $name -> instance] } {
+      set enable [get_pins -quiet $instance/SE]
+    }
+    if { [llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "0" } {
+      incr held
+    } else {
+      puts "FLAT scan_in reaches $name, not an SI pin held by SE = 0"
+    }
+  }
+  puts "FLAT $mode $corner scan_in endpoints [llength $endpoints] held $held"
+}
+
 # Slack
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 \
   > $::env(FLAT_OUT)/setup_${mode}_$corner.txt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 \
   > $::env(FLAT_OUT)/hold_${mode}_$corner.txt
+
+# Every failing endpoint, one line each
+foreach side {max min} {
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  set stream [open $::env(FLAT_OUT)/failing_${check}_${mode}_$corner.txt w]
+  foreach path_end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    puts $stream [format "%8.1f %s <- %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end endpoint]] [get_full_name [get_property $path_end startpoint]]]
+  }
+  close $stream
+}
 foreach {check side} {setup max hold min} {
   set wns [sta::time_sta_ui [sta::worst_slack_cmd $side]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]

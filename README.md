@@ -6,7 +6,7 @@ koshi-ard is the aligned-read decoder of a genomic storage card controller. Comp
 
 ![The routed lane](runs/ard_lane_routed.png)
 
-The lane and the reference walk are routed and signed off (SIGNOFF PASS), the walk after a scripted ECO on its routed database (runs/ard_walk_route.rst); both were rebuilt from an empty build folder and signed off again with the same figures. The top's latest build, run J (runs/koshi_ard_route.rst), has a power grid over the partitions' centres and bump columns beside the lanes (static IR drop 1.76% / 1.77% against the top's 2%). It is routed clean, and its scripted ECO runs in three steps, each routed clean and extracted before the next is measured: a clock step, a hold step and a setup step, which moves no cell and takes the cells of the paths under 5 ps of setup slack to SLVT and their long wires onto M4 to M7. The whole `signoff run` of the setup step's database ends SIGNOFF PASS with 28 checks passed (runs/signoff.csv): setup +8.5 ps at SS, hold +0.56 ps, both modes at every corner, with drc, lvs, ir, equiv, rtl, gatesim, clocks and electrical among the passes, Each level has thus passed its own whole sign-off run, but the design is not signed off. By the statement of work that takes one `make signoff` from a clean checkout with SIGNOFF PASS at every level and the project's own scripts passing, and `make signoff` has not yet run end to end, while the project's flat timing fails on port paths (below, and listed in signoff/pending). The RTL is frozen (doc/plan.rst, "RTL freeze").
+The lane and the reference walk are routed and signed off (SIGNOFF PASS), the walk after a scripted ECO on its routed database (runs/ard_walk_route.rst); both were rebuilt from an empty build folder and signed off again with the same figures. The top's latest build, run J (runs/koshi_ard_route.rst), has a power grid over the partitions' centres and bump columns beside the lanes (static IR drop 1.76% / 1.77% against the top's 2%). It is routed clean, and its scripted ECO runs in three steps, each routed clean and extracted before the next is measured: a clock step, a hold step and a setup step, which moves no cell and takes the cells of the paths under 5 ps of setup slack to SLVT and their long wires onto M4 to M7. The whole `signoff run` of the setup step's database ends SIGNOFF PASS with 28 checks passed (runs/signoff.csv): setup +8.5 ps at SS, hold +0.56 ps, both modes at every corner, with drc, lvs, ir, equiv, rtl, gatesim, clocks and electrical among the passes. Each level has thus passed its own whole sign-off run, but the design is not signed off. By the statement of work that takes one `make signoff` from a clean checkout with SIGNOFF PASS at every level and the project's own scripts passing, and `make signoff` has not yet run end to end. The RTL is frozen (doc/plan.rst, "RTL freeze").
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Figures name the record in runs/ that holds them. Sign-off figures are those of 
 | utilization | starting 54% lane, 46% walk | routed: lane 56.3%, walk 47.3%, top 81.7% with its partitions (run J after its three-step ECO) (cells, taps, macros over the core) | `scripts/measure_level.sh` |
 | port register skew | within 5% of the period or 30 ps of the mean | lane 18 / 15 ps, walk 47 / 45 ps at SS / FF (max less min); top 62 / 48 ps (run J after its three-step ECO, functional port registers); sign-off's port skew passes in both modes at every corner | `scripts/measure_level.sh`, sign-off clocks |
 | clk_reg against clk_core | mean arrivals within 30 ps | top +28 / -8 ps at SS / FF over every register (run J after its three-step ECO: five BUFx4 at clk_reg's root; -99 / -95 ps after the first ECO) | `scripts/measure_level.sh`, runs/koshi_ard_route.rst |
-| flat timing | no negative slack across the hierarchy | top FLAT FAIL, 3 misses (run J after its three-step ECO): hold -6.9 ps at FF in the functional mode, -2.6 ps at SS and -7.4 ps at FF in shift mode; setup passes everywhere and functional hold at SS passes. Every failing path read starts at an input port whose budget the flat session references to a register inside a partition, where sign-off takes one of the top's (sign-off meets hold on the same endpoints); a few failing shift-mode paths at FF were not listed and not read | `scripts/flat_timing.sh`, runs/koshi_ard_route.rst |
+| flat timing | no negative slack across the hierarchy | top FLAT PASS on run J after its three-step ECO, with the port budgets referenced to sign-off's registers and setup from `scan_in` declared false in the functional mode: setup +8.5 ps at SS, hold +0.6 ps at FF in the functional mode and +1.7 ps at FF in shift mode | `scripts/flat_timing.sh`, runs/koshi_ard_route.rst ("Flat timing against sign-off's port references") |
 | coverage | 90% of lines and branches | lane 99.2 / 98.4%, walk 99.5 / 99.3%, top 99.7 / 99.2% | `signoff --only coverage` |
 | mutants | 26 of 30, and 14 of 20 in control | lane 26 / 19, walk 26 / 17, top 26 / 16 | `signoff --only mutants`, runs/koshi_ard_mutants.rst |
 | scan | at most 2,000 flops a chain, every chain shifts | lane 2 chains of 480/479, walk 4 of 901, top 12 of 1,061 to 1,062 with the partitions' chains (5,295 own flops; the clock divider's flop stays off the chains); shift simulation passes at every level (the top's on the netlist of run J's three-step ECO) | `scripts/scan_shift_sim.sh` |
