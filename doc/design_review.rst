@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, each time against the statement of work and the plan alone. The reviewers worked concrete cases through it and reported only faults that they could show. Every finding below held, and the plan and the specification were changed for it. The last column names the test or run that covers the case. Where that test has not been run yet on the current design, the row says so.
+The plan was reviewed twice before design work, each time against the statement of work and the plan alone. The reviewers worked concrete cases through it and reported only faults that they could show. Every finding below held, and the plan and the specification were changed for it. The last column names the test or run that covers the case now. The benches run in CI on every landing (sign-off's bench check at each level), and the own scripts run in ``make signoff``. Where a test has not been run yet on the current design, the row says so.
 
 First review
 ------------
@@ -19,42 +19,42 @@ First review
      - ``s_axil_rvalid`` is 1 with ``rready`` low when ``rst_reg_n`` falls. The divider was held during the reset, so ``clk_reg`` made no edge, and the synchronous-reset flops kept ``rvalid`` at 1 and kept the old configuration. At power-up the same flops stayed X.
      - high
      - ``clk_reg`` runs during either reset, ``rst_reg_n`` is synchronized on ``clk_reg``, and a handshake on the edge at which the reset takes effect is discarded. The second review removed the divider hold altogether (R2-2).
-     - top bench runs ``reg_reset`` and ``core_reset``; four-state reset simulation (``scripts/four_state_reset.sh``)
+     - top bench runs ``reg_reset`` and ``core_reset`` (CI); four-state reset simulation (``make check-four-state``, FOUR-STATE PASS in all four release orders and divider phases at 704a3f7)
    * - DR2
      - A 511-base read with four edits in each of its 16 beats is 65 feature words. At one word a cycle its last beat leaves near cycle 65, and a read whose next word comes 20 cycles after its header cannot close its first beat in 11 cycles.
      - high
      - The walk's ``feat_`` port takes a read header and up to EDITS_PER_BEAT edits a cycle, the header carries the edit count, and the merge groups each beat's words.
-     - walk bench runs ``stream`` (``walk_gap_cycles``) and ``latency`` (``walk_latency_cycles``)
+     - walk bench runs ``stream`` (``walk_gap_cycles`` 0) and ``latency`` (``walk_latency_cycles`` 8), in CI
    * - DR3
      - A read at window base 1,055 (offset 31 in word 32) with 80 deleted bases in its first beat needs bases 1,055 to 1,166, up to word 36, which is in bank 0 again. Four fetched words give wrong bases or a stall.
      - high
      - The first fix was a five-word window register. The second review bounds a deletion edit to 16 bases (R2-1), so four edits delete at most 64 bases and a beat's span of at most 127 bases always lies in four consecutive words, one in each bank. The walk therefore reads, for each beat, just the words that the beat reaches, and keeps no window register at EDITS_PER_BEAT = 4.
-     - walk bench run ``deletions`` (offset 31 with 64 deleted bases, and beats of 5, 6 and 8 deletions)
+     - walk bench run ``deletions`` (offset 31 with 64 deleted bases, and beats of 5, 6 and 8 deletions), in CI
    * - DR4
      - The lane's byte buffer fills at edge t, the dealer sees it two registers later and stops at t+3, and four words already in flight are written into a full buffer. A registered ``m_axis_tready`` alone sends a beat twice or drops one.
      - high
      - Every partition link stops at a fill level that leaves room for four more words. ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` drive two-entry register slices.
-     - lane bench run ``backpressure``; top bench runs ``backpressure`` and ``above_bound``
+     - lane bench run ``backpressure``; top bench runs ``backpressure`` and ``above_bound``, in CI
    * - DR5
      - 33.6 + 28.0 + 28.0 = 89.6 um of regfiles in one column against a 60 um lane edge. Turned by 90 degrees, their M4 pins and stripes run parallel to the M5 straps.
      - high
      - The two 64x64 stand on the west edge (56 um) and the 128x64 flush with the north edge at least 15 um east of them, all upright and facing east.
-     - floorplan check in CI; the placed lane's picture in runs/
+     - floorplan check on the placed lane in CI, which must also fail on a copy with the 128x64 turned; the routed lane's picture (runs/ard_lane_routed.png)
    * - DR6
      - Block k loads group 5 as initial states, changes only context 40, writes it back with a mask of byte 0 and sets valid. Context 41 then reads block k-1's state, and the decode diverges.
      - high
      - The first write-back of a group in a block writes all eight bytes, later ones use the write mask.
-     - lane bench run ``dr6``
+     - lane bench run ``dr6``, in CI
    * - DR7
      - A block of 100 reads gives 301 feature words. A lane stalls 64 words ahead of the merge, and the other 237 words are decoded by one lane while the merge waits, about 1.3 lanes of throughput.
      - medium
      - The specification states the bound for full four-lane rate (512 code bytes and 64 feature words a block) and derives a larger block's rate from it.
-     - top bench runs ``workload`` (at the bound) and ``above_bound``
+     - top bench runs ``workload`` (at the bound) and ``above_bound``, in CI
    * - DR8
      - M7 runs north and south and M8 is power only, so the 291 east-west nets from the packer to the east pins have only M6 over the walk.
      - medium
-     - The output stream crosses the walk on the reserved M6 tracks, with east and west pins on a horizontal layer.
-     - the top's global route (not run yet); pin-side check in CI
+     - The output stream was to cross the walk on the reserved M6 tracks. The packer now stands in the north strip, so the stream leaves from the east edge of that strip on M4 and M6 and crosses no partition, and the reserved M6 tracks carry the top's other east-west wires (Plan, "Routing layers and the M6 reservation").
+     - the top's global route of run J (no overflow, 14.6% of the resources) and its detailed route, clean; sign-off's routing and drc checks on run J after its ECO (runs/koshi_ard_route.rst)
 
 Second review
 -------------
@@ -72,29 +72,29 @@ Second review
      - Back-to-back one-beat reads, each at offset 31 with one 96-base deletion, span 159 bases, which is five words. The four single-port banks give four words a cycle, and the previous read uses all four in the cycle before, so about one cycle in five carries no beat.
      - high
      - A deletion edit removes 1 to 16 bases, and several deletions can share a position, so a longer gap is still one gap. Four edits then span at most 31 + 32 + 64 = 127 bases, which four words hold.
-     - walk bench run ``stream`` (reads at offset 31 with four 16-base deletions)
+     - walk bench run ``stream`` (reads at offset 31 with four 16-base deletions), in CI
    * - R2-2
      - Both resets are asserted at power-up and the divider is held. The host releases ``rst_reg_n`` first, but its synchronizer runs on the stopped ``clk_reg``, so AXI4-Lite hangs until ``rst_core_n`` is released. Both resets asserted in mid-traffic also stop ``clk_reg`` before ``awready`` or ``bvalid`` can fall.
      - high
      - The divider is never held. Its power-up phase is free, and ``reg_phase`` reports it. The four-state simulation deposits a start value in the divider flop.
-     - four-state reset simulation (``scripts/four_state_reset.sh``, each release order, divider deposited at 0 and at 1); top bench runs ``reg_reset`` and ``both_resets`` (both pins fall together in traffic, released together or in either order, and a workload block decodes correctly afterwards).
+     - four-state reset simulation (``make check-four-state``, each release order, divider deposited at 0 and at 1; FOUR-STATE PASS at 704a3f7); top bench runs ``reg_reset`` and ``both_resets`` (both pins fall together in traffic, released together or in either order, and a workload block decodes correctly afterwards), in CI
    * - R2-3
      - ``rst_reg_n`` falls 10 ps before a ``clk_reg`` edge. The synchronizer output falls at once and reaches the register file's D inputs through the reset logic, so some configuration bits reset at that edge and some do not, while the core domain samples them.
      - high
      - Each synchronizer output passes two more plain flops on its own clock before any use, so the distributed reset is asserted and released on an edge.
-     - sign-off crossings check (reset scheme); top bench runs ``core_reset`` and ``reg_reset``
+     - sign-off's crossings check on the top (reset scheme), passed in the whole sign-off run of run J after its ECO; top bench runs ``core_reset`` and ``reg_reset``, in CI
    * - R2-4
      - Blocks 0 to 3 are in the lanes when ``rst_reg_n`` is asserted alone. If each unit captured the configuration at its own block start, the walk would take blocks 1 to 3's quality map after the registers were reset.
      - high
      - The core domain keeps one active configuration and copies the registers into it only when no packet is in flight. New packets wait while a change is pending.
-     - top bench runs ``config_change`` and ``reg_reset``
+     - top bench runs ``config_change`` and ``reg_reset``, in CI
    * - R2-5
      - In scan capture (``test_mode`` 1, ``scan_en`` 0) the bypassed ``clk_reg`` arrives about one divider delay earlier than in func mode, and a ``clk_reg`` to ``clk_core`` path can break hold. Neither mode timed it, because shift mode held ``scan_en`` at 1.
      - medium
      - Shift mode sets only ``test_mode`` by case analysis, so capture paths are timed for hold with the bypassed clock too.
-     - shift-mode timing at both corners (sign-off; constraints held by the early check in CI)
+     - sign-off's shift-mode slack at SS and FF, passed on run J after its ECO (hold +1.7 ps at FF in the flat timing too); the constraints are read by the early check in CI
    * - R2-6
      - The 12 um spine holds the merge and packer in rows at most 12 um long, which get no well taps beside the partitions.
      - medium
      - A script places a tap cell in every row segment of the spine, and the floorplan check fails on a segment without one.
-     - floorplan check on the placed top (``scripts/check_floorplan.sh`` fails on a row segment without a tap); signoff's early run (tap distance)
+     - floorplan check on the placed top (``make check-floorplan``; ``scripts/check_floorplan.sh`` fails on a row segment without a tap); sign-off's placement check on run J after its ECO, and its early run in CI (tap distance)

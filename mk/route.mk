@@ -17,12 +17,15 @@ ROUTED_ABSTRACTS := $(foreach partition,$(PARTITIONS),\
 ROUTE_STAGES := cts grt route final routed-abstract routed-image
 .PHONY: $(foreach level,$(LEVELS),$(addprefix $(level)-,$(ROUTE_STAGES)))
 
-# Two partitions run side by side on 4 threads each. The router's result
-# depends on the thread count, so it is fixed here.
+# The router's result depends on the thread count, so it is fixed here. The lane
+# routes on 4 threads and the walk, which takes about twice as long, on 8 beside it.
 ROUTE_CORES := 4
 $(BUILD)/%/results/4_cts.odb $(BUILD)/%/results/5_1_grt.odb: NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/%/results/5_route.odb $(BUILD)/%/results/6_final.odb: NUM_CORES = $(ROUTE_CORES)
 $(BUILD)/%/results/6_final.gds: NUM_CORES = $(ROUTE_CORES)
+
+WALK_ROUTE_CORES := 8
+$(addprefix $(BUILD)/ard_walk/results/,4_cts.odb 5_1_grt.odb 5_route.odb 6_final.odb 6_final.gds): NUM_CORES = $(WALK_ROUTE_CORES)
 
 # The top routes alone, after the partitions, on 12 threads
 TOP_ROUTE_CORES := 12

@@ -6,76 +6,88 @@ cd "$(dirname "$0")/.."
 out=build/ci
 rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
 
-record() {
+# step NAME COMMAND...: run one check, its output in NAME.log and its exit status in NAME.status
+step() {
   local name=$1
-  local status=$2
-  if [ "$status" -eq 0 ]; then
-    echo "PASS $name"
-    passed=$((passed + 1))
-  else
-    echo "FAIL $name (log: $out/$name.log)"
-    tail -n 40 "$out/$name.log" | sed 's/^/    /'
-    failed=$((failed + 1))
-  fi
+  shift
+  "$@" >"$out/$name.log" 2>&1
+  local status=$?
+  echo $status >"$out/$name.status"
+  return $status
 }
 
 # signoff ends --only and --early runs with SIGNOFF PARTIAL when all it ran passed or is listed open
+signoff_partial() {
+  timeout 3600 signoff run "$@" || true
+}
 signoff_step() {
   local name=$1
   shift
-  timeout 3600 signoff run "$@" >"$out/$name.log" 2>&1
-  tail -n 1 "$out/$name.log" | grep -q "^SIGNOFF PARTIAL"
+  step "$name" signoff_partial "$@"
+  if ! tail -n 1 "$out/$name.log" | grep -q "^SIGNOFF PARTIAL"; then
+    echo 1 >"$out/$name.status"
+    return 1
+  fi
 }
 
-python3 -m unittest tests/test_model.py >"$out/model.log" 2>&1
-record model $?
+# Side by side: the function checks of the three levels, and the lane's placement, the walk's placement
+# and the top's synthesis, each followed by the checks that read it
+step model python3 -m unittest tests/test_model.py &
 
-# Function checks and both partitions' placement, side by side
+# The walk's mutants take longest, so it gets the most threads
+declare -A function_cores=([ard_lane]=3 [ard_walk]=5 [koshi_ard]=3)
 for level in ard_lane ard_walk koshi_ard; do
-  signoff_step "function_$level" signoff/$level.toml -j 3 --only lock,design,bench,coverage,mutants \
+  signoff_step "function_$level" signoff/$level.toml -j "${function_cores[$level]}" --only lock,design,bench,coverage,mutants \
     --out "$out/signoff_function_$level" &
 done
-make ard_lane-place NUM_CORES=3 >"$out/lane_place.log" 2>&1 &
-lane_job=$!
-make ard_walk-place NUM_CORES=3 >"$out/walk_place.log" 2>&1 &
-walk_job=$!
-wait $lane_job
-lane_status=$?
-wait $walk_job
-walk_status=$?
+
+(
+  step lane_place make ard_lane-place NUM_CORES=3 || exit
+  step lane_floorplan scripts/check_floorplan.sh build/ard_lane/results/3_place.odb flow/ard_lane/config.mk
+  step lane_scan_chains env SCAN_CHECK_ODB=build/ard_lane/results/3_place.odb \
+    SCAN_CHECK_LIST=build/ard_lane/results/scan_chains.tsv \
+    openroad -exit -no_init -no_splash scripts/check_scan.tcl
+  step lane_scan_shift scripts/scan_shift_sim.sh ard_lane build "$out/lane_scan_shift"
+
+  # The floorplan check on a lane with one register file turned
+  step lane_floorplan_bad_input scripts/check_floorplan_bad.sh
+  signoff_step early_ard_lane signoff/ard_lane.toml --early build/ard_lane/results/3_place.odb \
+    --out "$out/early_ard_lane"
+) &
+
+(
+  step walk_place make ard_walk-place NUM_CORES=3 || exit
+  signoff_step early_ard_walk signoff/ard_walk.toml --early build/ard_walk/results/3_place.odb \
+    --out "$out/early_ard_walk"
+) &
+
+# The top's synthesis reads no partition database, so it needs no placement
+(
+  step top_synth make koshi_ard-synth NUM_CORES=4 || exit
+  signoff_step early_koshi_ard signoff/koshi_ard.toml --early build/koshi_ard/results/1_2_yosys.v \
+    --out "$out/early_koshi_ard"
+) &
 wait
-for level in ard_lane ard_walk koshi_ard; do
-  tail -n 1 "$out/function_$level.log" | grep -q "^SIGNOFF PARTIAL"
-  record "function_$level" $?
+
+# Results in a fixed order; a check that never ran counts as failed
+passed=0
+failed=0
+for name in model function_ard_lane function_ard_walk function_koshi_ard lane_place walk_place lane_floorplan \
+    lane_scan_chains lane_scan_shift lane_floorplan_bad_input early_ard_lane early_ard_walk top_synth early_koshi_ard; do
+  if [ "$(cat "$out/$name.status" 2>/dev/null)" = 0 ]; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  else
+    if [ -f "$out/$name.status" ]; then
+      echo "FAIL $name (log: $out/$name.log)"
+      tail -n 40 "$out/$name.log" | sed 's/^/    /'
+    else
+      echo "FAIL $name (not run: a check before it failed)"
+    fi
+    failed=$((failed + 1))
+  fi
 done
-record lane_place $lane_status
-record walk_place $walk_status
-
-# Floorplan and scan targets of the placed lane
-scripts/check_floorplan.sh build/ard_lane/results/3_place.odb flow/ard_lane/config.mk >"$out/lane_floorplan.log" 2>&1
-record lane_floorplan $?
-SCAN_CHECK_ODB=build/ard_lane/results/3_place.odb SCAN_CHECK_LIST=build/ard_lane/results/scan_chains.tsv \
-  openroad -exit -no_init -no_splash scripts/check_scan.tcl >"$out/lane_scan_chains.log" 2>&1
-record lane_scan_chains $?
-scripts/scan_shift_sim.sh ard_lane build "$out/lane_scan_shift" >"$out/lane_scan_shift.log" 2>&1
-record lane_scan_shift $?
-
-# The floorplan check on a lane with one register file turned
-scripts/check_floorplan_bad.sh >"$out/lane_floorplan_bad_input.log" 2>&1
-record lane_floorplan_bad_input $?
-
-# Early sign-off: the placed partitions, and the top's synthesized netlist
-signoff_step early_ard_lane signoff/ard_lane.toml --early build/ard_lane/results/3_place.odb --out "$out/early_ard_lane"
-record early_ard_lane $?
-signoff_step early_ard_walk signoff/ard_walk.toml --early build/ard_walk/results/3_place.odb --out "$out/early_ard_walk"
-record early_ard_walk $?
-make koshi_ard-synth NUM_CORES=4 >"$out/top_synth.log" 2>&1
-record top_synth $?
-signoff_step early_koshi_ard signoff/koshi_ard.toml --early build/koshi_ard/results/1_2_yosys.v --out "$out/early_koshi_ard"
-record early_koshi_ard $?
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
