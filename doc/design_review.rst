@@ -98,3 +98,43 @@ Second review
      - medium
      - A script places a tap cell in every row segment of the spine, and the floorplan check fails on a segment without one.
      - floorplan check on the placed top (``make check-floorplan``; ``scripts/check_floorplan.sh`` fails on a row segment without a tap); sign-off's placement check on run J after its ECO, and its early run in CI (tap distance)
+
+Findings at closure
+-------------------
+
+These came from reading the signed-off design of the first full pass (run J after its three-step ECO, the lane and the walk of runs/signoff.csv). Each row changed the design's constraints or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Flat timing missed hold by 6.9 ps at FF on input ports that sign-off meets. The port budgets' reference register came from the mean clock arrival over every register that the flat session sees, and so from inside the walk.
+     - medium
+     - The flat session takes the reference registers that a session of the top with the partitions' views chooses, as sign-off does.
+     - ``scripts/flat_timing.sh`` on run J after its ECO (FLAT PASS); ``make bad-flat-hold`` (the pre-ECO top fails)
+   * - C2
+     - With the right reference, ``scan_in[11]`` missed setup by 16.3 ps at SS in the functional mode into a walk scan flop's SI pin, through the walk's hold buffers and under a 5% derate that the walk's Liberty view does not carry. No data crosses that path while ``scan_en`` is 0.
+     - low
+     - Setup from ``scan_in*`` is declared false in the top's functional SDC, and hold stays timed. The flat session checks that every endpoint of ``scan_in*`` is an SI pin held at SE = 0.
+     - ``scripts/flat_timing.sh`` (12 of 12 endpoints held on run J); ``make bad-flat-scan`` (an SDC without the ``scan_en`` case analysis fails); sign-off's exceptions check
+   * - C3
+     - ``make signoff`` ran the top only after both partitions' layouts and every sign-off only after every layout, on 4 threads each but the top's route. By the stages' logged times that comes to about eight hours on 15 cores.
+     - medium
+     - The partitions and the top's synthesis run side by side, the walk routes on 8 threads, and each partition's sign-off runs while the top builds. Every phase's wall time goes to build/stage_times.tsv.
+     - not yet run end to end (runs/make_signoff.rst)
+   * - C4
+     - The walk's output ports reached 166 ps at SS with the budget's 10 fF, because global placement left their buffers 50 to 64 um from the pins, and the ECO that mends them names cells of one database.
+     - medium
+     - A placement step puts every port buffer at the free site nearest its pin. On a trial it brought the worst output to 83.0 ps routed, but the rebuilt walk missed the data slew limit on 15 internal pins and the clock-pin slew on one flop, so the step is not in the flow yet.
+     - trial in runs/ard_walk_route.rst ("Port buffers at their pins"); the walk's signed-off database still carries the targeted ECO
+   * - C5
+     - Two clock nets exceed the 110 ps clock transition on the signed-off databases, the walk's clk_core port net (130.1 ps) and the top's trunk ``clknet_3_3_0_clk_core_regs`` (112.0 ps). Sign-off holds them to the data limit, since the timer does not take their pins for clock pins.
+     - medium
+     - Not fixed yet: a root buffer at the walk's clock pin and a split of the top's trunk. Listed in signoff/pending.
+     - ``scripts/revision_estimate.sh`` (runs/revision_estimate.rst)

@@ -104,3 +104,45 @@ It took 42 minutes and wrote the walk's row of runs/signoff.csv.
      - 393, 47 / 218, 44
 
 The routed abstract and timing views in build/ard_walk/routed were not written again from the ECO database, so the top still reads the walk from before the ECO until they are, and the top's flat timing was not rerun. The picture is of the routed database before the ECO, which differs only in 27 cells and the wires around them.
+
+Port buffers at their pins (trial, not in the flow yet)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The targeted ECO above names 25 port buffers and one scan flop's pin from one sign-off report, so it only repeats on an identical database, and the slews that it mends have a cause in the flow. Global placement (3_3) leaves each port buffer beside its port register: moving the buffer along the stretch between register and pin does not change the wirelength that the placer sees. For ``beat_header[28..43]`` and ``feat_ready`` the register, its inverter and the buffer sit together against the west edge 52 to 64 um along the edge from the pin (``beat_header[33]``: pin at y = 205.3 um, buffer at y = 144.1 um). The resize step does not move them and detailed placement moves them by at most 1 um. The ``feat_*`` input buffers stand up to 85 um from their pins, beside ``u_feed``. Macros, halos and density play no part: the banks are on the east edge, and the west rows are free.
+
+A script run as the walk's PRE_DETAIL_PLACE_TCL was tried in build/ard_walk_pb. It finds each port buffer by query (the only cell on its port's net), moves it to the free site nearest its pin, repairs the register's side of the wire with ``repair_design``, places the buffers again at their final sizes and holds them while the other cells are legalized. Pins, outline, macros and LEF stay the same (the pin placement file and the global placement database were byte-identical on a rerun). The tree, global route and detailed route ran on 8 threads, as mk/route.mk now gives the walk.
+
+.. list-table:: Walk port buffers, placement at SS with the budget's 10 fF (placement parasitics)
+   :header-rows: 1
+
+   * - figure
+     - before
+     - with the script
+   * - output buffer to pin, worst / mean (um)
+     - 63.9 / 15.1
+     - 2.74 / 1.40
+   * - input buffer to pin, worst / mean (um)
+     - 85.5 / 20.3
+     - 2.86 / 1.53
+   * - worst output port slew (ps)
+     - 163.9, 11 over 150
+     - 85.0 (``scan_out[3]``), data outputs at most 68.8
+   * - worst input port slew (ps)
+     - 124.3
+     - 16.0
+   * - setup WNS (ps)
+     - 228.8
+     - 225.1
+
+``signoff run --only timing -j 4`` on the routed trial, with no ECO: slack passes in both modes at every corner (setup +136.2 ps at SS, hold +4.74 ps at FF), the worst output port is 83.0 ps and the worst input 21.5 ps on sign-off's extraction, and ``scan_in[3]`` to ``u_crossbar.candidates[0][157]`` keeps +8.3 ps of hold at FF without the named hold buffers. Two checks fail::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 15 pins over; worst _42709_/B 0.1559 ns (at most 0.15), _55315_/C 0.1533 ns (at most 0.15)
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 138.8 ps (at most 60), advance$_SDFF_PN0_/CLK; 1 of 3604 pins over
+
+The 15 pins are on three nets: the wire of the input buffer ``input96``, now at its feature pin, which runs 80 um to its loads; a 39-load net driven by a BUFx6f; and a 39 um bank write-data wire. The flow estimated all three at 118 to 120 ps after global route, against 151 to 156 ps extracted, about 30% low. The clock tree put the flop ``advance`` (y = 205 um) on a leaf buffer at (25.3, 90.0) whose 24 other sinks lie at y = 79 to 88 um; in the signed-off build it had a leaf of its own nearby. Why the tree grouped it so was not found.
+
+A second trial with a 30% slew margin at global route added 670 buffers on 329 nets, but its reroute after the repair made the ``input96`` wire worse (140.7 ps estimated). It was stopped in its third detailed-routing round with 1,521 violations and left no result. Running ``repair_design`` with the same margin again on its finished global-route database mended that net.
+
+The script is therefore not in the walk's flow, and the walk keeps its targeted ECO and its signed-off database. Stage times of the first trial: placement 571 s (3 threads), tree 503 s, global route 530 s, detailed route and fill 2,353 s, final report 230 s (8 threads), sign-off timing 633 s. Not run on the trial: GDS, drc, lvs, ir and the top's flat timing.

@@ -206,6 +206,15 @@ Each row starts from the placed database above and runs on 4 threads. Trials of 
      - 0
      - 4,112.0
      - ard_walk_route.rst
+   * - ard_walk 4, trial
+     - detailed route and sign-off timing, port buffers placed at their pins, no ECO
+     - +136.2
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - not measured
+     - ard_walk_route.rst ("Port buffers at their pins")
 
 The top's runs after placement start from the placement of the run in koshi_ard_route.rst (frozen RTL, scan chains stitched, routed partition views; run G on the first floorplan, run H on the one with the north strip), on 4 threads for the tree and the global route and 8 for detailed routing.
 
