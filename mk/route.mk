@@ -146,6 +146,7 @@ $(BUILD)/%/eco/results/6_final.gds: $(BUILD)/%/eco/results/6_1_fill.odb flow/scr
 	$(call orfs,$*,/eco) do-6_final.sdc do-6_report do-gds
 
 $(BUILD)/%/eco/results/6_1_fill.odb $(BUILD)/%/eco/results/6_final.gds: NUM_CORES = $(ROUTE_CORES)
+$(BUILD)/ard_walk/eco/results/6_1_fill.odb $(BUILD)/ard_walk/eco/results/6_final.gds: NUM_CORES = $(WALK_ROUTE_CORES)
 .PRECIOUS: $(BUILD)/%/eco/results/6_1_fill.odb $(BUILD)/%/eco/results/6_final.gds
 
 $(addsuffix -eco,$(ECO_LEVELS)): %-eco: $(BUILD)/%/eco/results/6_final.gds
