@@ -63,8 +63,49 @@ Along the critical path (walk, top, top sign-off, checks) these add up to about 
 
 A trial of the top's half on the partitions of runs/signoff.csv (a clean clone, the top from its synthesis on, ``make koshi_ard-place``, ``koshi_ard-final`` and ``koshi_ard-eco``) ran beside the walk's rebuild and other work, under a load of 12 to 35 on 15 cores, so its times are upper bounds: placement 9.6 minutes, tree to GDS 73 minutes (detailed route 46, clean), ECO clock step 53 minutes. Its results are in the section below.
 
+Trial of the top's half, run K
+------------------------------
+
+Run K is the top built afresh in a clean clone at 32ad638 on the partitions of runs/signoff.csv, with the functional SDC that declares setup from ``scan_in`` false. It differs from run J in that SDC only. It was stopped after the ECO's hold step, to land within the session, so its setup step and whole sign-off did not run.
+
+.. list-table:: Run K by stage (flow's own timing, then sign-off's)
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - note
+   * - placement
+     - 9.6
+     -
+     -
+     -
+   * - tree to GDS
+     - 73
+     - -13.7 (flow)
+     - -46.0 (flow)
+     - detailed route clean in 46 minutes
+   * - ECO clock step
+     - 53
+     - -41.4 (flow)
+     - -31.8 (flow)
+     - 49 cells; 3 repeaters on ``u_clock_div.selected`` (437.6 ps) and trunk splits, as in run J
+   * - ECO hold step
+     - 43
+     - -27.8 (sign-off, output setup)
+     - +0.17 (sign-off)
+     - 687 cells (457 hold buffers on 305 endpoints, 203 after shared startpoints); route clean
+
+``signoff run --only timing -j 14`` on the hold step's database passes every check but slack, with one miss::
+
+    FAIL  slack        38 of 39 items passed
+            fail output_setup/func/SS: -0.027814 ns (at least 0), u_merge.g_lane[3].u_buffer.entries[1][3]$_DFFE_PP_/QN to scan_out[3]; 2 of 341 endpoints miss, by 0.03455 ns in all
+
+The hold step found that flop 128.7 ps early against clk_core's port registers at SS and put 3 BUFx4 ahead of its clock pin, and it needed 9 hold buffers on its SI pin (8 were put in). Its path to ``scan_out[3]`` then misses the functional mode's half-period output budget by 27.8 ps, beyond the 5 ps that the setup step takes on. As with ``scan_in``, ``scan_out`` carries nothing in the functional mode, but no exception was added here. The run shows that the top's ECO does not yet reach sign-off on every database that the flow makes, which the clean run needs. The times are upper bounds, measured under a load of 12 to 35 on 15 cores.
+
 Open
 ----
 
 - No end-to-end run. The session that schedules it must start it first, since it takes about six hours.
-- The top's three ECO steps are the longest part of the path, each with a detailed route of the whole top.
+- The top's three ECO steps are the longest part of the path, each with a detailed route of the whole top, and on run K the hold step left an output setup miss of 27.8 ps into ``scan_out[3]`` that the setup step is not built to close.

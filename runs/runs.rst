@@ -311,3 +311,12 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 0 (router); sign-off drc and lvs pass
      - 4,656.5
      - koshi_ard_route.rst
+   * - koshi_ard K, trial
+     - fresh build on the present partitions with the scan_in exception, stopped after the ECO's hold step; sign-off timing on it
+     - -27.8 (output setup into scan_out[3])
+     - -34.6
+     - +0.17
+     - 0
+     - 0 (router)
+     - not measured
+     - make_signoff.rst
