@@ -69,6 +69,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
 set_output_delay {*}$core_outside -max 555 [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# scan_out is read only in shift mode (Interface, top ports), where its setup is timed against the
+# 10 ns test clock. Here it shows the last flop of each chain, and no receiver samples it, so its setup
+# is declared false as well. Hold stays timed.
+set_false_path -setup -to [get_ports scan_out*]
 
 # Register port on clk_reg
 set register_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready

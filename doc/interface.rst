@@ -159,7 +159,7 @@ Ports
      - in, out
      - 12, 12
      - ``clk_core``
-     - scan chains (``scan_out`` is driven only after scan insertion)
+     - scan chains (``scan_out`` is driven only after scan insertion, and is valid only in shift mode)
 
 Every output comes straight from a flop. Every input goes straight into a flop, except the ready inputs of output channels. ``m_axis_tready`` drives the enables of a two-entry register slice, and ``s_axil_bready`` and ``s_axil_rready`` the enable of their channel's response register, which holds one response because each AXI4-Lite channel takes one access at a time. All three streams keep the AXI rules: valid, once high, stays high with its payload unchanged until the handshake.
 

@@ -409,7 +409,7 @@ Of the 1,111 ps period, the uncertainty (33 ps), a flop's clock-to-output (about
      - at most 1,111 to the synchronizer, no hold check
      -
 
-The inside figure is the period less the outside delay and the setup uncertainty, for example 1,111 - 555 - 33 = 523 ps. Port delays count from the mean clock arrival at the port flops, and each port is driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF. The ``s_axis_``, ``m_axis_`` and ``s_axil_`` figures are the specification's, and the rest are ours. In shift mode each port gets half of the 10 ns period outside.
+The inside figure is the period less the outside delay and the setup uncertainty, for example 1,111 - 555 - 33 = 523 ps. In func mode only hold is timed at ``scan_in`` and ``scan_out``, since no scan flop samples its SI pin while ``scan_en`` is 0 and ``scan_out`` is read only in shift mode. Port delays count from the mean clock arrival at the port flops, and each port is driven by a BUFx2_ASAP7_75t_R and loaded with 10 fF. The ``s_axis_``, ``m_axis_`` and ``s_axil_`` figures are the specification's, and the rest are ours. In shift mode each port gets half of the 10 ns period outside.
 
 Every partition port is registered on both sides of its boundary, so a crossing is one flop-to-flop path split between two levels. Each partition takes 555 ps outside its ports either way, which leaves 523 ps inside. Inside, a pin reaches its first flop through an input buffer and a short wire, about 100 ps. Outside, the longest link is the ``in_`` bus from the dealer in the middle channel to the far end of the east edge of lane 0 or lane 3. That is about 140 um down the spine, or 270 um when the driving flop sits at the west end of the channel. A repeated wire costs about 80 ps for each 100 um at SS, since a BUFx4f driving 100 um of wire (about 0.18 fF/um) takes some 65 ps and the wire's own RC adds about 15 ps on M4. The worst link then costs 95 ps of clock-to-output, 2.7 x 80 x 1.05 = 227 ps of wire and 30 ps of skew, 352 ps in all, which leaves about 200 ps of the 555. The walk's links to the merge and the packer are only a few micrometres long.
 
