@@ -138,3 +138,8 @@ These came from reading the signed-off design of the first full pass (run J afte
      - medium
      - Not fixed yet: a root buffer at the walk's clock pin and a split of the top's trunk. Listed in signoff/pending.
      - ``scripts/revision_estimate.sh`` (runs/revision_estimate.rst)
+   * - C6
+     - A fresh top (run K) missed functional-mode setup by 27.8 ps at SS into ``scan_out[3]``. The last flop of that chain stood 128.7 ps ahead of the port registers' mean, and the ECO's hold step delayed its clock by three BUFx4 to meet the port skew, which used up the path's setup margin. ``scan_out`` is read only in shift mode.
+     - low
+     - Setup into ``scan_out*`` is declared false in the top's functional SDC, as from ``scan_in*``, and hold stays timed. Shift mode times the port for setup and hold at both corners.
+     - sign-off's slack and exceptions checks on the clean run (runs/make_signoff.rst); the port's definition in Interface, top ports

@@ -269,7 +269,7 @@ In the walk the four fakeram_256x64 banks stand in one column flush with the eas
 Pins
 ^^^^
 
-Pins on the east and west edges are on horizontal layers.
+Pins on the east and west edges are on horizontal layers, and those on the north and south edges on M7, which is free over the partitions.
 
 .. list-table::
    :header-rows: 1
@@ -291,12 +291,12 @@ Pins on the east and west edges are on horizontal layers.
      - M4, M6
      - ``s_axis_`` (132)
    * - top
-     - west, northern channel
-     - M4, M6
+     - north, over the lanes
+     - M7
      - ``s_axil_`` (106)
    * - top
-     - west, southern channel
-     - M4
+     - south, over the lanes
+     - M7
      - clock, resets, scan, test and ``reg_phase`` (30)
    * - top
      - east, north strip
