@@ -1,0 +1,874 @@
+# Hold and transition revision on a level's routed base database. Writes ECO_RESULTS_DIR/6_1_fill.odb
+# and 6_1_fill.sdc for the flow's final report and GDS.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+foreach name {ECO_RESULTS_DIR REVISION_SDC REVISION_MEASURE} {
+  if { ![info exists ::env($name)] || ![file exists $::env($name)] } {
+    utl::error FLW 800 "Revision: $name is not set or does not exist."
+  }
+}
+set eco_dir $::env(ECO_RESULTS_DIR)
+set base_odb $::env(RESULTS_DIR)/6_final.odb
+set base_spef $::env(RESULTS_DIR)/6_final.spef
+
+# Revision limits and the ECO's margins
+set slew_limit 110.0
+# Routed slews came out 30% above the flow's estimate (runs/ard_walk_route.rst), and every net that
+# an edit touches is routed again, so an edited net must time under 110 / 1.3 ps on its old wire.
+set slew_target [expr {$slew_limit / 1.3}]
+# An output port's net runs in the bundle of port wires, where the lane's trials routed an upsized
+# driver's net 34% and 51% above its old wire (feat_data[15] 79.5 to 106.3 ps, feat_data[18] 76.2
+# to 115.0 ps), so such a net must time under 110 / 1.6 ps.
+set port_slew_target [expr {$slew_limit / 1.6}]
+# Untouched nets keep their wires, but the router pushes them aside: a first trial on the lane that
+# took only nets over 100 ps left the port net feat_data[18] at 109.5 ps after routing (92.0 ps
+# before), and on the walk's ECO two port nets in a bundle went from 133 to 155 ps. Every data net
+# over 110 / 1.2 ps is taken.
+set slew_select [expr {$slew_limit / 1.2}]
+# Hold is fixed to 8 ps, because the router moves wires that the ECO did not touch (on the lane's
+# first trial a register file input lost 4.5 ps that way) and flat timing at the top reads a
+# block's hold 4 to 6 ps worse than the block alone (runs/ard_walk_route.rst).
+set hold_margin 8.0
+set setup_floor 20.0
+set edit_share 0.05
+set move_share 0.01
+set hold_buffer BUFx2_ASAP7_75t_R
+set split_buffer BUFx6f_ASAP7_75t_L
+
+# Base database, extraction and the revision's flow SDC
+# The extraction goes in before the SDC, whose port budgets take their reference register from the
+# clock arrivals that they see, and again after it, as sign-off reads it.
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $base_odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base_spef
+}
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(REVISION_SDC)
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base_spef
+}
+write_sdc -no_timestamp $eco_dir/6_1_fill.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+
+# Standard cells of a database, fill, decap, taps and macros aside, as scripts/measure_level.sh counts them
+proc is_standard_cell { inst } {
+  set master [$inst getMaster]
+  set name [$master getName]
+  expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}
+        && ![string match FILLER* $name] && ![string match DECAP* $name]}
+}
+
+proc level_figures { label } {
+  set cells 0
+  set area 0.0
+  set slvt 0
+  set hold_area 0.0
+  foreach inst [$::block getInsts] {
+    if { ![is_standard_cell $inst] } {
+      continue
+    }
+    set master [$inst getMaster]
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / double($::dbu) / $::dbu}]
+    incr cells
+    set area [expr {$area + $cell_area}]
+    if { [string match *_SL [$master getName]] } {
+      incr slvt
+    }
+    if { [regexp {^(eco_)?hold[0-9]+$} [$inst getName]] || [regexp {^eco_rst_[a-z_]+_delay[0-9]+$} [$inst getName]]
+         || [string match HB* [$master getName]] } {
+      set hold_area [expr {$hold_area + $cell_area}]
+    }
+  }
+  utl::info FLW 801 [format "Revision %s: %d cells, %.1f um2, SLVT %.1f%% of cells, hold buffers %.2f%% of cell area." \
+    $label $cells $area [expr {100.0 * $slvt / $cells}] [expr {100.0 * $hold_area / $area}]]
+  return $cells
+}
+set base_cells [level_figures base]
+
+# Cells before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  lsort $pins
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Clock network, frozen
+# Every net from each clock's sources through buffers, inverters, clock gates and the divider's
+# cells to the register and macro clock pins, and every cell that drives one. The timer's own
+# is_clock flag leaves the tree's buffers out, and the tree builder's nets carry signal type CLOCK.
+set registers [dict create]
+foreach inst [all_registers] {
+  dict set registers [get_full_name $inst] 1
+}
+set clock_nets [dict create]
+set waiting {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if { [get_property $source is_port] } {
+      lappend waiting [get_nets -quiet [get_full_name $source]]
+    } else {
+      lappend waiting [get_nets -quiet -of_objects $source]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    lappend waiting [get_nets -quiet [$net getName]]
+  }
+}
+# A generated clock's source is the output of the cells that make it (at the top, the divider's
+# flop, bypass mux and buffer), so the nets ahead of it belong to the tree as well
+foreach clock [all_clocks] {
+  if { ![get_property $clock is_generated] } {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    foreach cell [get_fanin -to $source -flat -only_cells -levels 4] {
+      if { [get_full_name $cell] eq "" } {
+        continue
+      }
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        lappend waiting [get_nets -quiet -of_objects $output]
+      }
+    }
+  }
+}
+while { [llength $waiting] } {
+  set net [lindex $waiting 0]
+  set waiting [lrange $waiting 1 end]
+  if { [llength $net] != 1 || $net eq "NULL" || [dict exists $clock_nets [get_full_name $net]] } {
+    continue
+  }
+  dict set clock_nets [get_full_name $net] $net
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -quiet -of_objects $load]
+    if { [llength $cell] != 1 || $cell eq "NULL" || [get_property $cell is_macro] || (![get_property $cell is_clock_gate]
+         && ([get_property $load is_register_clock] || [dict exists $registers [get_full_name $cell]])) } {
+      continue
+    }
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      lappend waiting [get_nets -quiet -of_objects $output]
+    }
+  }
+}
+set clock_cells [dict create]
+dict for {name net} $clock_nets {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    dict set clock_cells [get_full_name $cell] $cell
+  }
+}
+set clock_db_nets [dict create]
+dict for {name net} $clock_nets {
+  dict set clock_db_nets [[sta::sta_to_db_net $net] getName] 1
+}
+set_dont_touch [dict values $clock_nets]
+set_dont_touch [dict values $clock_cells]
+utl::info FLW 802 "Revision: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells dont_touch."
+
+# Cells that the ECO may change: plain logic, neither registers, macros, clock cells nor dont_touch
+proc editable { cell } {
+  if { [llength $cell] != 1 } {
+    return 0
+  }
+  set name [get_full_name $cell]
+  set inst [sta::sta_to_db_inst $cell]
+  if { $inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] } {
+    return 0
+  }
+  expr {![dict exists $::registers $name] && ![dict exists $::clock_cells $name]
+        && ![get_property $cell is_clock_gate]}
+}
+
+proc dont_use { name } {
+  if { ![info exists ::env(DONT_USE_CELLS)] } {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A twin master of the same size whose pins have the same shapes
+proc shapes { master } {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [lsort $boxes]]
+  }
+  list [$master getWidth] [$master getHeight] [lsort -index 0 $pins]
+}
+
+# Slower twins of a cell, the slowest first: SLVT to RVT or LVT, LVT to RVT
+proc slower_twins { name } {
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem vt] } {
+    return {}
+  }
+  set master [$::db findMaster $name]
+  set twins {}
+  foreach slower [dict get {SL {R L} L {R} R {}} $vt] {
+    set twin [$::db findMaster $stem$slower]
+    if { $twin ne "NULL" && ![dont_use $stem$slower] && [shapes $twin] eq [shapes $master]
+         && [llength [get_lib_cells -quiet */$stem$slower]] } {
+      lappend twins $stem$slower
+    }
+  }
+  return $twins
+}
+
+# Stronger cells of the same family and threshold voltage (BUFx2 to BUFx3, BUFx4, BUFx4f, ...),
+# the smallest first
+proc stronger_cells { name } {
+  if { ![regexp {^([A-Z0-9]+?)x([0-9p]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> family drive fast vt] } {
+    return {}
+  }
+  set master [$::db findMaster $name]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set found {}
+  foreach library [$::db getLibs] {
+    foreach other [$library getMasters] {
+      set other_name [$other getName]
+      if { ![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $other_name] || [dont_use $other_name]
+           || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins
+           || ![llength [get_lib_cells -quiet */$other_name]] } {
+        continue
+      }
+      set other_area [expr {[$other getWidth] * [$other getHeight]}]
+      if { $other_area > $area } {
+        lappend found [list $other_name $other_area]
+      }
+    }
+  }
+  lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}
+}
+
+# Smaller cells of the same family and threshold voltage, the largest first
+proc weaker_cells { name } {
+  if { ![regexp {^([A-Z0-9]+?)x([0-9p]+)(f?)_ASAP7_75t_(SL|L|R)$} $name -> family drive fast vt] } {
+    return {}
+  }
+  set master [$::db findMaster $name]
+  set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set found {}
+  foreach library [$::db getLibs] {
+    foreach other [$library getMasters] {
+      set other_name [$other getName]
+      if { ![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $other_name] || [dont_use $other_name]
+           || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins
+           || ![llength [get_lib_cells -quiet */$other_name]] } {
+        continue
+      }
+      set other_area [expr {[$other getWidth] * [$other getHeight]}]
+      if { $other_area < $area } {
+        lappend found [list $other_name $other_area]
+      }
+    }
+  }
+  lmap entry [lsort -integer -decreasing -index 1 $found] {lindex $entry 0}
+}
+
+proc lib_cell { name } {
+  lindex [get_lib_cells */$name] 0
+}
+
+# Worst slew of a net at its loads and output ports, both corners and both edges
+proc pin_slew { pin } {
+  set worst 0.0
+  foreach property {slew_max_rise slew_max_fall} {
+    set slew [get_property $pin $property]
+    if { [string is double -strict $slew] } {
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+proc net_slew { net } {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [pin_slew $pin])}]
+  }
+  foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+    set worst [expr {max($worst, [pin_slew [sta::get_port_pin_error port $port]])}]
+  }
+  return $worst
+}
+
+# A pin's own shapes, not its instance's centre: a hold buffer placed by a register file's centre
+# was legalized up to 25 um from the pin that it serves
+proc pin_location { pin } {
+  if { [get_property $pin is_port] } {
+    set box [[sta::sta_to_db_port $pin] getBBox]
+  } else {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set edits [dict create]
+proc edit { name kind } {
+  if { ![dict exists $::edits $name] } {
+    dict set ::edits $name $kind
+  }
+}
+
+# The global router follows every net that the edits make or change from here on
+remove_fillers
+global_route -start_incremental
+
+# 1. Transition
+# Data nets over the selection at SS, from the worst. A driver goes to the smallest stronger cell of
+# its family and threshold voltage that brings the net under the target without taking its input
+# nets over it. Failing that, a buffer goes half-way to the loads within 80% of the worst slew and
+# takes every load of the net. On the lane's first trial a buffer took only those far loads, and
+# the driver, lighter once routed, brought a register file input 6 ps closer to hold than this
+# session's extraction of the old net could show.
+set slow_nets {}
+foreach net [get_nets *] {
+  set name [get_full_name $net]
+  if { [dict exists $clock_nets $name] } {
+    continue
+  }
+  set dbnet [sta::sta_to_db_net $net]
+  if { $dbnet eq "NULL" || [$dbnet isSpecial] || [$dbnet getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set slew [net_slew $net]
+  if { $slew > $slew_select } {
+    lappend slow_nets [list $name $slew]
+  }
+}
+utl::info FLW 803 [format "Revision: %d data nets over %.1f ps." [llength $slow_nets] $slew_select]
+
+# Room beside each cell in its row, fill removed. A stronger cell that does not fit where it stands
+# is legalized elsewhere and counts as moved, so such resizes stop at half the move budget and
+# later nets are split instead (the first trial on the lane moved 41 of its 68 resized drivers).
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] ni {CORE CORE_WELLTAP} } {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+proc fits_in_place { inst master } {
+  set box [$inst getBBox]
+  set right [expr {[$box xMin] + [[$::db findMaster $master] getWidth]}]
+  foreach other [dict get $::rows [$box yMin]] {
+    lassign $other low high name
+    if { $name ne [$inst getName] && $low < $right && $high > [$box xMin] } {
+      return 0
+    }
+  }
+  return 1
+}
+set move_allowance [expr {int($move_share * $base_cells / 2)}]
+set expected_moves 0
+
+set resized_for_slew 0
+set split_count 0
+foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
+  lassign $entry name worst_before
+  set net [get_nets $name]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  set target $slew_target
+  if { [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] } {
+    set target $port_slew_target
+  }
+  set done 0
+  if { [llength $driver] == 1 && [editable [get_cells -of_objects $driver]] } {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      set input_net [get_nets -quiet -of_objects $pin]
+      if { [llength $input_net] == 1 } {
+        lappend inputs [list $input_net [net_slew $input_net]]
+      }
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    # A port's net takes the strongest cell that meets the common target when none meets its own
+    set fallback {}
+    foreach stronger [stronger_cells $master] {
+      set moves [expr {![fits_in_place $inst $stronger]}]
+      if { $moves && $expected_moves >= $move_allowance } {
+        continue
+      }
+      replace_cell $cell [lib_cell $stronger]
+      set after [net_slew $net]
+      set upstream_ok 1
+      foreach input $inputs {
+        lassign $input input_net input_before
+        if { [net_slew $input_net] > max($input_before, $slew_target) } {
+          set upstream_ok 0
+        }
+      }
+      if { $after <= $target && $upstream_ok } {
+        set done 1
+        break
+      }
+      if { $after <= $slew_target && $upstream_ok } {
+        set fallback [list $stronger $moves $after]
+      }
+    }
+    if { !$done && [llength $fallback] } {
+      lassign $fallback stronger moves after
+      replace_cell $cell [lib_cell $stronger]
+      set done 1
+    }
+    if { $done } {
+      edit [get_full_name $cell] resized
+      incr resized_for_slew
+      incr expected_moves $moves
+      if { !$moves } {
+        set box [$inst getBBox]
+        dict set rows [$box yMin] [lmap other [dict get $rows [$box yMin]] {
+          expr {[lindex $other 2] eq [$inst getName] ? [list [$box xMin] [$box xMax] [$inst getName]] : $other}
+        }]
+      }
+      utl::info FLW 804 [format "Revision: %s %s to %s, %s %.1f to %.1f ps%s." \
+        [get_full_name $cell] $master $stronger $name $worst_before $after [expr {$moves ? ", to be moved" : ""}]]
+    } else {
+      replace_cell $cell [lib_cell $master]
+    }
+  }
+  if { !$done } {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set worst 0.0
+    foreach pin $loads {
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+    set far [lmap pin $loads {expr {[pin_slew $pin] >= 0.8 * $worst ? $pin : [continue]}}]
+    if { [llength $far] == 0 || [llength $driver] != 1 } {
+      utl::warn FLW 805 [format "Revision: %s at %.1f ps has no stronger driver and no load to split off." $name $worst_before]
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $far {
+      lassign [pin_location $pin] px py
+      set x [expr {$x + $px / [llength $far]}]
+      set y [expr {$y + $py / [llength $far]}]
+    }
+    lassign [pin_location $driver] dx dy
+    set x [expr {($x + $dx) / 2.0 / $dbu}]
+    set y [expr {($y + $dy) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell [lib_cell $split_buffer] -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_revision_split -net_name eco_revision_split
+    set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $far 0]] -filter "direction == output"]]]
+    edit $buffer added
+    incr split_count
+    set setup [get_property [get_pins $buffer/Y] slack_max]
+    if { $setup < $setup_floor } {
+      utl::warn FLW 828 [format "Revision: the split of %s leaves %.1f ps of setup in this session." $name $setup]
+    }
+    utl::info FLW 806 [format "Revision: %s (%s) at (%.1f, %.1f) ahead of the %d loads of %s (%d far), %.1f ps." \
+      $buffer $split_buffer $x $y [llength $loads] $name [llength $far] $worst_before]
+  }
+}
+utl::info FLW 807 "Revision: $resized_for_slew drivers resized ($expected_moves to be moved) and $split_count nets split for slew."
+set over_limit 0
+set over_target 0
+foreach entry $slow_nets {
+  set net [get_nets -quiet [lindex $entry 0]]
+  if { [llength $net] == 1 } {
+    set slew [net_slew $net]
+    incr over_limit [expr {$slew > $slew_limit}]
+    incr over_target [expr {$slew > $slew_target}]
+  }
+}
+utl::info FLW 827 [format "Revision: of those nets %d stay over %.0f ps and %d over %.1f ps in this session (split nets without their new wires)." \
+  $over_limit $slew_limit $over_target $slew_target]
+
+# 2. Hold at both corners with the revision's uncertainty
+# The endpoints under the margin in this session, which times the flow SDC (the functional mode with
+# scan_en free, so that scan shift and capture paths are timed too), and those of the measure
+# sessions, which time each mode's own SDC one corner at a time (shift mode bypasses clk_reg and the
+# reset synchronizers at the top). Each endpoint needs the largest lack that any of them shows.
+set lacks [dict create]
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000000 -endpoint_path_count 1] {
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set lack [expr {$hold_margin - [get_property $path_end slack]}]
+  if { $lack > 0 && (![dict exists $lacks $endpoint] || [dict get $lacks $endpoint] < $lack) } {
+    dict set lacks $endpoint $lack
+  }
+}
+set session_endpoints [dict size $lacks]
+set measured 0
+set measure_files [glob -nocomplain $::env(REVISION_MEASURE)/*_hold.tsv]
+if { [llength $measure_files] < 4 } {
+  utl::error FLW 808 "Revision: $::env(REVISION_MEASURE) lacks the hold lists of func and shift at both corners."
+}
+foreach file $measure_files {
+  set stream [open $file]
+  while { [gets $stream line] >= 0 } {
+    if { $line eq "" || [string match #* $line] } {
+      continue
+    }
+    lassign [split $line \t] endpoint slack
+    set lack [expr {$hold_margin - $slack}]
+    if { $lack > 0 && (![dict exists $lacks $endpoint] || [dict get $lacks $endpoint] < $lack) } {
+      dict set lacks $endpoint $lack
+    }
+    if { $lack > 0 } {
+      incr measured
+    }
+  }
+  close $stream
+}
+utl::info FLW 809 "Revision: [dict size $lacks] hold endpoints under $hold_margin ps ($session_endpoints in this session, $measured rows of the measure)."
+
+proc timing_object { name } {
+  set port [get_ports -quiet $name]
+  if { [llength $port] } {
+    return $port
+  }
+  get_pins -quiet $name
+}
+
+proc hold_slack { object } {
+  get_property $object slack_min
+}
+
+# Cells of an endpoint's worst early path, the largest delay first
+proc early_cells { object } {
+  set cells {}
+  set previous ""
+  set path_end [lindex [find_timing_paths -path_delay min -to $object -group_path_count 1 -endpoint_path_count 1] 0]
+  if { $path_end eq "" } {
+    return {}
+  }
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if { ![get_property $pin is_port] && [get_property $pin direction] eq "output" && $previous ne "" } {
+      set cell [get_cells -of_objects $pin]
+      if { [editable $cell] } {
+        lappend cells [list [get_full_name $cell] [expr {$arrival - $previous}]]
+      }
+    }
+    set previous $arrival
+  }
+  lmap entry [lsort -real -decreasing -index 1 $cells] {lindex $entry 0}
+}
+
+# Hold buffer delay, early and late, from the level's own hold buffers (BUFx2 cells if it has
+# fewer than ten)
+proc buffer_delays {} {
+  set hold {}
+  set plain {}
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    if { [get_property $cell ref_name] ne $::hold_buffer } {
+      continue
+    }
+    if { [regexp {^(eco_)?hold[0-9]+$} $name] } {
+      lappend hold $cell
+    } else {
+      lappend plain $cell
+    }
+  }
+  if { [llength $hold] < 10 } {
+    set hold [concat $hold $plain]
+  }
+  set early {}
+  set late {}
+  foreach cell $hold {
+    set name [get_full_name $cell]
+    set input [get_pins $name/A]
+    set output [get_pins $name/Y]
+    set fast [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                        [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+    set slow [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise],
+                        [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+    if { $fast > 0 && $fast < 1000 && $slow > 0 && $slow < 1000 } {
+      lappend early $fast
+      lappend late $slow
+    }
+  }
+  if { [llength $early] == 0 } {
+    utl::error FLW 810 "Revision: no timed $::hold_buffer to measure a hold buffer's delay on."
+  }
+  set early [lsort -real $early]
+  set late [lsort -real $late]
+  list [lindex $early [expr {[llength $early] / 2}]] [lindex $late [expr {[llength $late] / 2}]]
+}
+lassign [buffer_delays] buffer_early buffer_late
+utl::info FLW 811 [format "Revision: %s takes %.1f ps early and %.1f ps late (median of the level's own)." \
+  $hold_buffer $buffer_early $buffer_late]
+
+set swapped 0
+set buffered 0
+set buffered_endpoints 0
+set short {}
+dict for {endpoint lack} $lacks {
+  set object [timing_object $endpoint]
+  if { [llength $object] != 1 } {
+    utl::error FLW 812 "Revision: no endpoint $endpoint in this session."
+  }
+  set start [hold_slack $object]
+
+  # Slower twins on the early path, then smaller cells of the same family, where setup at the
+  # cell's output keeps the floor and its net stays under the slew target
+  set tried {}
+  while { $lack > 0 } {
+    set gained 0
+    foreach name [early_cells $object] {
+      if { $name in $tried || [dict exists $edits $name] && [dict get $edits $name] eq "added" } {
+        continue
+      }
+      lappend tried $name
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set output_net [get_nets -quiet -of_objects $output]
+      foreach twin [concat [slower_twins $master] [weaker_cells $master]] {
+        set slack [hold_slack $object]
+        replace_cell $cell [lib_cell $twin]
+        set gain [expr {[hold_slack $object] - $slack}]
+        if { $gain > 0.05 && [get_property $output slack_max] >= $setup_floor
+             && ([llength $output_net] != 1 || [net_slew $output_net] <= $slew_target) } {
+          edit $name resized
+          incr swapped
+          set lack [expr {$lack - $gain}]
+          set gained 1
+          utl::info FLW 813 [format "Revision: %s %s to %s for %s, %+.2f ps." $name $master $twin $endpoint $gain]
+          break
+        }
+        replace_cell $cell [lib_cell $master]
+      }
+      if { $gained } {
+        break
+      }
+    }
+    if { !$gained } {
+      break
+    }
+  }
+  if { $lack <= 0 } {
+    continue
+  }
+
+  # Hold buffers ahead of the endpoint, where its setup spares them; never ahead of a port
+  if { [get_property $object is_port] } {
+    utl::warn FLW 814 [format "Revision: output port %s is %.2f ps short of hold; no buffer goes ahead of a port." $endpoint $lack]
+    lappend short $endpoint
+    continue
+  }
+  # One at a time, up to eight, while setup keeps the floor after one more buffer's late delay.
+  # Each is credited with what this session gains at the endpoint, but at least half the median
+  # delay: the new wire has no extraction yet, and on the lane a buffer ahead of an SI pin showed
+  # +3.9 ps here, where the level's own routed hold buffers take 12 ps each at FF.
+  lassign [pin_location $object] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set loads $object
+  set count 0
+  while { $lack > 0 && $count < 8 && [get_property $object slack_max] - $buffer_late >= $setup_floor } {
+    set slack [hold_slack $object]
+    insert_buffer -buffer_cell [lib_cell $hold_buffer] -load_pins $loads -location $location \
+      -buffer_name eco_hold -net_name eco_hold
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+    edit [get_full_name $buffer] added
+    set loads [get_pins [get_full_name $buffer]/A]
+    set lack [expr {$lack - max([hold_slack $object] - $slack, 0.5 * $buffer_early)}]
+    incr count
+    incr buffered
+  }
+  if { $lack > 0 } {
+    utl::warn FLW 815 [format "Revision: %s is left %.2f ps short of hold after %d buffers, setup %.1f ps." \
+      $endpoint $lack $count [get_property $object slack_max]]
+    lappend short $endpoint
+  }
+  if { $count } {
+    incr buffered_endpoints
+  }
+  utl::info FLW 816 [format "Revision: %s from %.2f ps to %.2f ps, %d %s ahead of it." $endpoint $start [hold_slack $object] $count $hold_buffer]
+}
+utl::info FLW 817 "Revision: $swapped slower twins, $buffered hold buffers on $buffered_endpoints endpoints, [llength $short] endpoints left short."
+
+# The timer's worst slack is kept incrementally and went stale over the trial swaps, so it is
+# searched again (on the lane's clock-tree database it read -449.7 ps where no pin was under 0)
+sta::arrivals_invalid
+report_worst_slack -max
+report_worst_slack -min
+
+# 3. Budgets against the base's cells
+set table [open $::env(REPORTS_DIR)/revision_edits.tsv w]
+puts $table "# instance\tedit\tbase master\tmaster"
+dict for {name kind} $edits {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set base_master [expr {[dict exists $before [$inst getName]] ? [lindex [dict get $before [$inst getName]] 0] : "-"}]
+  puts $table "$name\t$kind\t$base_master\t[[$inst getMaster] getName]"
+}
+close $table
+set added 0
+set resized 0
+dict for {name kind} $edits {
+  if { $kind eq "added" } {
+    incr added
+  } else {
+    incr resized
+  }
+}
+set edit_budget [expr {int(floor($edit_share * $base_cells))}]
+utl::info FLW 818 [format "Revision: %d added and %d resized of %d base cells (%.2f%%), budget %d." \
+  $added $resized $base_cells [expr {100.0 * ($added + $resized) / $base_cells}] $edit_budget]
+if { $added + $resized > $edit_budget } {
+  utl::error FLW 819 "Revision: [expr {$added + $resized}] cells added or resized, over the budget of $edit_budget."
+}
+
+# Placement of new and resized cells, every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Moved cells of the base, a resized one that moved included
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [is_standard_cell $inst] && [lindex [dict get $before $name] 1] ne [$inst getLocation] } {
+    incr moved
+  }
+}
+set move_budget [expr {int(floor($move_share * $base_cells))}]
+utl::info FLW 820 [format "Revision: %d base cells moved (%.2f%%), budget %d." $moved [expr {100.0 * $moved / $base_cells}] $move_budget]
+if { $moved > $move_budget } {
+  utl::error FLW 821 "Revision: $moved cells moved, over the budget of $move_budget."
+}
+
+# Nets to route again: those whose pins changed, and those of new, moved or resized cells, but a
+# same-footprint twin in place keeps its wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] } {
+    lassign [dict get $before $name] master location
+    if { $location eq [$inst getLocation] && ($master eq [[$inst getMaster] getName]
+         || [shapes [$db findMaster $master]] eq [shapes [$inst getMaster]]) } {
+      continue
+    }
+  }
+  if { ![is_standard_cell $inst] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]) } {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  if { [dict exists $clock_db_nets $name] } {
+    utl::error FLW 822 "Revision: the ECO changed the clock net $name."
+  }
+}
+
+# REVISION_REROUTE=signal removes every signal wire but the clock nets', for the case where the
+# router stops on a pin without access (DRT-1231), as the top's ECO did on nets it had not touched.
+set reroute [expr {[info exists ::env(REVISION_REROUTE)] ? $::env(REVISION_REROUTE) : "touched"}]
+set wires 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net isSpecial] || [dict exists $clock_db_nets $name] || [$net getSigType] in {POWER GROUND CLOCK} } {
+    continue
+  }
+  if { $reroute ne "signal" && ![dict exists $touched $name] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+utl::info FLW 823 "Revision: [dict size $touched] nets changed, $wires wires removed ($reroute)."
+
+# insert_buffer gives a buffer and its output net the same name, which a Verilog netlist can't hold
+set instance_names [dict create]
+foreach inst [$block getInsts] {
+  dict set instance_names [$inst getName] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+  if { [dict exists $instance_names [$net getName]] } {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+utl::info FLW 824 "Revision: $renamed nets renamed apart from their buffers."
+
+# Routing
+global_route -end_incremental
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/revision_route_drc.rpt -verbose 1]
+if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+  lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_arguments
+if { ![design_is_routed] } {
+  utl::error FLW 825 "Revision: the design has unrouted nets."
+}
+if { [detailed_route_num_drvs] > 0 } {
+  utl::error FLW 826 "Revision: [detailed_route_num_drvs] routing violations are left."
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+level_figures revision
+
+orfs_write_db $eco_dir/6_1_fill.odb
