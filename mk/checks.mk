@@ -21,6 +21,21 @@ $(addprefix check-measure-,$(CHECK_LEVELS)): check-measure-%:
 check-flat-timing:
 	scripts/flat_timing.sh
 
+# The same checks on the hold and transition revision of every level
+.PHONY: checks-rev check-flat-timing-rev
+.PHONY: $(addprefix check-scan-rev-,$(CHECK_LEVELS)) $(addprefix check-measure-rev-,$(CHECK_LEVELS))
+
+checks-rev: $(addprefix check-scan-rev-,$(CHECK_LEVELS)) $(addprefix check-measure-rev-,$(CHECK_LEVELS))
+
+$(addprefix check-scan-rev-,$(CHECK_LEVELS)): check-scan-rev-%:
+	REVISION=rev scripts/scan_shift_sim.sh $*
+
+$(addprefix check-measure-rev-,$(CHECK_LEVELS)): check-measure-rev-%:
+	REVISION=rev scripts/measure_level.sh $*
+
+check-flat-timing-rev:
+	REVISION=rev scripts/flat_timing.sh
+
 # Placed netlists with placement estimates, to try the flat timing before routing
 check-flat-timing-placed:
 	scripts/flat_timing.sh --placed

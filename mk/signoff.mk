@@ -1,12 +1,14 @@
 # Sign-off of every level from a clean checkout, outside CI
 #
-#   make signoff              synthesis to GDS of every level, then signoff and the own checks
+#   make signoff              synthesis to GDS of every level and its revision, then signoff and the own checks
 #   make signoff-ard_lane     signoff run of one level on its present build
+#   make signoff-ard_lane_rev signoff run of one level's hold and transition revision
 #
 # The partitions and the top's synthesis run side by side. Each partition's
-# sign-off runs as soon as its layout is done, while the top builds from the
-# partitions' routed abstracts, and the own checks run last, on sign-off's
-# databases. Thread counts are fixed, so that a rebuild repeats the layouts.
+# sign-off and revision run as soon as its layout is done, while the top builds
+# from the partitions' routed abstracts. The top's revision reads the revised
+# partitions' abstracts. The own checks run last, on sign-off's databases.
+# Thread counts are fixed, so that a rebuild repeats the layouts.
 
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CORES := 4
@@ -41,19 +43,31 @@ layout-koshi_ard: synth-koshi_ard
 layouts:
 	$(MAKE) -j4 layout-koshi_ard
 
-signoff-koshi_ard: SIGNOFF_CORES = 12
-$(addprefix signoff-,$(LEVELS)): signoff-%:
+signoff-koshi_ard signoff-koshi_ard_rev: SIGNOFF_CORES = 12
+$(addprefix signoff-,$(LEVELS) $(addsuffix _rev,$(LEVELS))): signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* --record
 
 $(addprefix signed-,$(LEVELS)): signed-%: layout-%
 	$(call timed,$* sign-off,$(MAKE) signoff-$*)
 
+# Hold and transition revision, a scripted ECO on each level's base database (mk/revision_eco.mk)
+.PHONY: $(addprefix revised-,$(LEVELS)) $(addprefix signed-rev-,$(LEVELS))
+$(addprefix revised-,$(PARTITIONS)): revised-%: layout-%
+	$(call timed,$* revision,$(MAKE) $*-revision $*-revision-abstract)
+
+revised-koshi_ard: layout-koshi_ard $(addprefix revised-,$(PARTITIONS))
+	$(call timed,koshi_ard revision,$(MAKE) koshi_ard-revision)
+
+$(addprefix signed-rev-,$(LEVELS)): signed-rev-%: revised-%
+	$(call timed,$* revision sign-off,$(MAKE) signoff-$*_rev)
+
 signoff:
 	rm -f $(STAGE_TIMES)
 	status=0; \
-	$(MAKE) -j6 -k $(addprefix signed-,$(LEVELS)) || status=1; \
+	$(MAKE) revision-constraints || status=1; \
+	$(MAKE) -j8 -k $(addprefix signed-,$(LEVELS)) $(addprefix signed-rev-,$(LEVELS)) || status=1; \
 	start=$$(date +%s); \
-	$(MAKE) -j4 -k checks check-flat-timing || status=1; \
+	$(MAKE) -j4 -k checks check-flat-timing checks-rev check-flat-timing-rev || status=1; \
 	printf '%s\t%s\t%s\t%s\n' 'own checks' $$start $$(date +%s) $$status >>$(STAGE_TIMES); \
 	scripts/stage_times.sh $(BUILD) >$(BUILD)/stage_times.txt; \
 	cat $(BUILD)/stage_times.txt; \

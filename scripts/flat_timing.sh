@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Flat timing of koshi_ard with the partitions' netlists and parasitics: flat_timing.sh [--placed] [BUILD_DIR [OUT_DIR]]
+# REVISION=rev times the hold and transition revision of every level, with the revision's SDCs.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 project=$(pwd)
@@ -16,8 +17,11 @@ if [ "${1:-}" = --placed ]; then
   shift
 fi
 [ $# -le 2 ] || fail "usage: $0 [--placed] [BUILD_DIR [OUT_DIR]]"
+revision=${REVISION:-}
+[ -z "$revision" ] || [ "$revision" = rev ] || fail "REVISION is rev or unset, not $revision"
+[ "$revision" = rev ] && [ $placed -eq 1 ] && fail "a revision has no placed trial"
 build=$(realpath -m "${1:-build}")
-out=$(realpath -m "${2:-build/checks/flat_timing}")
+out=$(realpath -m "${2:-build/checks/flat_timing${revision:+_$revision}}")
 for tool in sta openroad; do
   command -v $tool >/dev/null || fail "no $tool on the path"
 done
@@ -27,14 +31,22 @@ mkdir -p "$out"
 levels="ard_lane ard_walk koshi_ard"
 
 # FLAT_CONSTRAINTS names another folder of the top's SDCs, for a run on a broken copy
-constraints=$(realpath -m "${FLAT_CONSTRAINTS:-$project/constraints}")
+default_constraints=$project/constraints
+[ "$revision" = rev ] && default_constraints=$build/revision/constraints
+constraints=$(realpath -m "${FLAT_CONSTRAINTS:-$default_constraints}")
 instances="u_lane0:ard_lane u_lane1:ard_lane u_lane2:ard_lane u_lane3:ard_lane u_walk:ard_walk"
 
 # Liberty of every cell and memory, from the flow settings of a level
+view_dir=routed
+[ "$revision" = rev ] && view_dir=rev/routed
 flow_setting() {
   make --no-print-directory -C "$out" -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$project/flow/$1/config.mk" \
-    WORK_HOME="$out/orfs" "print-$2" | sed -n "s/^$2: //p"
+    WORK_HOME="$out/orfs" PARTITION_VIEW_DIR=$view_dir "print-$2" | sed -n "s/^$2: //p"
 }
+
+# Sign-off's folder and the flow's final results of a level's base or revision
+signed=""
+[ "$revision" = rev ] && signed=_rev
 
 # Netlists: sign-off's layout netlist of each level, else the flow's final one (the ECO's first).
 # A trial writes each level's netlist and placement estimate from its latest database.
@@ -65,9 +77,13 @@ EOF
       || fail "openroad wrote no netlist or parasitics of $level (see $out/write_$level.log)"
     netlist[$level]=$out/$level.v
     trial_spef[$level]=$out/$level.spef
-  elif [ -f "$build/signoff/$level/layout/final.v" ]; then
-    netlist[$level]=$build/signoff/$level/layout/final.v
-    database[$level]=$build/signoff/$level/layout/final.odb
+  elif [ -f "$build/signoff/$level$signed/layout/final.v" ]; then
+    netlist[$level]=$build/signoff/$level$signed/layout/final.v
+    database[$level]=$build/signoff/$level$signed/layout/final.odb
+  elif [ "$revision" = rev ]; then
+    [ -f "$build/$level/rev/results/6_final.v" ] || fail "no routed netlist of the revision of $level in $build/$level/rev/results"
+    netlist[$level]=$build/$level/rev/results/6_final.v
+    database[$level]=$build/$level/rev/results/6_final.odb
   elif [ -f "$build/$level/eco/results/6_final.v" ]; then
     netlist[$level]=$build/$level/eco/results/6_final.v
     database[$level]=$build/$level/eco/results/6_final.odb
@@ -89,8 +105,10 @@ spef_of() {
   [ "$corner" = fast ] && name=FF
   if [ $placed -eq 1 ]; then
     echo "${trial_spef[$level]}"
-  elif [ -f "$build/signoff/$level/parasitics/$name.spef" ]; then
-    echo "$build/signoff/$level/parasitics/$name.spef"
+  elif [ -f "$build/signoff/$level$signed/parasitics/$name.spef" ]; then
+    echo "$build/signoff/$level$signed/parasitics/$name.spef"
+  elif [ "$revision" = rev ]; then
+    [ -f "$build/$level/rev/results/6_final.spef" ] && echo "$build/$level/rev/results/6_final.spef"
   elif [ -f "$build/$level/eco/results/6_final.spef" ]; then
     echo "$build/$level/eco/results/6_final.spef"
   elif [ -f "$build/$level/results/6_final.spef" ]; then
@@ -190,4 +208,4 @@ if [ $failures -ne 0 ]; then
   echo "$verdict FAIL $failures misses or failed sessions"
   exit 1
 fi
-echo "$verdict PASS"
+echo "$verdict PASS${revision:+ ($revision)}"

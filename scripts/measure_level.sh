@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Figures of one level that sign-off does not measure: measure_level.sh LEVEL [BUILD_DIR [OUT_DIR]]
+# REVISION=rev measures the hold and transition revision in BUILD_DIR/LEVEL/rev instead.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 project=$(pwd)
@@ -11,8 +12,10 @@ fail() {
 
 [ $# -ge 1 ] && [ $# -le 3 ] || fail "usage: $0 LEVEL [BUILD_DIR [OUT_DIR]]"
 level=$1
+revision=${REVISION:-}
+[ -z "$revision" ] || [ "$revision" = rev ] || fail "REVISION is rev or unset, not $revision"
 build=$(realpath -m "${2:-build}")
-out=$(realpath -m "${3:-build/checks/measure/$level}")
+out=$(realpath -m "${3:-build/checks/measure/$level${revision:+_$revision}}")
 case $level in
   ard_lane | ard_walk | koshi_ard) ;;
   *) fail "$level is not a level of koshi-ard" ;;
@@ -23,16 +26,18 @@ config=$project/flow/$level/config.mk
 rm -rf "$out"
 mkdir -p "$out"
 
-# Latest database of the level, the ECO's first
+# Latest database of the level, the ECO's first, or the revision's alone
+paths="eco/results/6_final results/6_final results/5_route results/4_cts results/3_place"
+[ "$revision" = rev ] && paths=rev/results/6_final
 odb=""
-for path in eco/results/6_final results/6_final results/5_route results/4_cts results/3_place; do
+for path in $paths; do
   if [ -f "$build/$level/$path.odb" ]; then
     odb=$build/$level/$path.odb
     stage=$(basename "$path")
     break
   fi
 done
-[ -n "$odb" ] || fail "no placed database of $level in $build/$level/results"
+[ -n "$odb" ] || fail "no placed database of $level in $build/$level (looked for: $paths)"
 echo "$level: $odb"
 
 # openroad can end a script that stops on an error with status 0, so each session's verdict line decides
@@ -58,6 +63,7 @@ if [ "$stage" = 3_place ]; then
   echo "clock skew and insertion delay: no clock tree in $stage, not measured"
 else
   sdc=$project/constraints/${level}_func.sdc
+  [ "$revision" = rev ] && sdc=$build/revision/constraints/${level}_func.sdc
   [ -f "$sdc" ] || fail "no $sdc"
   spef=""
   [ -f "${odb%.odb}.spef" ] && spef=${odb%.odb}.spef
@@ -80,4 +86,4 @@ fi
 if [ $failures -ne 0 ]; then
   fail "$level: $failures sessions with a miss or an error"
 fi
-echo "MEASURE PASS $level"
+echo "MEASURE PASS $level${revision:+ $revision}"

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # Scan shift simulation of one level: scan_shift_sim.sh LEVEL [BUILD_DIR [OUT_DIR]]
+# REVISION=rev simulates the hold and transition revision in BUILD_DIR/LEVEL/rev instead.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,8 +11,10 @@ fail() {
 
 [ $# -ge 1 ] && [ $# -le 3 ] || fail "usage: $0 LEVEL [BUILD_DIR [OUT_DIR]]"
 level=$1
+revision=${REVISION:-}
+[ -z "$revision" ] || [ "$revision" = rev ] || fail "REVISION is rev or unset, not $revision"
 build=$(realpath -m "${2:-build}")
-out=$(realpath -m "${3:-build/checks/scan/$level}")
+out=$(realpath -m "${3:-build/checks/scan/$level${revision:+_$revision}}")
 case $level in
   ard_lane | ard_walk | koshi_ard) ;;
   *) fail "$level is not a level of koshi-ard" ;;
@@ -24,7 +27,9 @@ mkdir -p "$out/cells"
 
 # Latest database of a level, with its chains stitched
 latest_odb() {
-  for path in eco/results/6_final results/6_final results/5_route results/4_cts results/3_place; do
+  local paths="eco/results/6_final results/6_final results/5_route results/4_cts results/3_place"
+  [ "$revision" = rev ] && paths=rev/results/6_final
+  for path in $paths; do
     if [ -f "$build/$1/$path.odb" ]; then
       echo "$build/$1/$path.odb"
       return 0

@@ -29,7 +29,8 @@ awk -v first="$first" -v last="$last" 'BEGIN { printf "%-40s %35.1f\n", "whole r
 # Stages of the flow, from each ORFS log
 echo
 echo "Flow stages (minutes, from the logs' elapsed time)"
-for folder in ard_lane ard_walk ard_walk/eco koshi_ard koshi_ard/eco_clock koshi_ard/eco_hold koshi_ard/eco; do
+for folder in ard_lane ard_walk ard_walk/eco koshi_ard koshi_ard/eco_clock koshi_ard/eco_hold koshi_ard/eco \
+    ard_lane/rev ard_walk/rev koshi_ard/rev; do
   [ -d "$build/$folder/logs" ] || continue
   for log in "$build/$folder"/logs/*.log; do
     elapsed=$(grep -h 'Elapsed time' "$log" | tail -n 1 | sed 's/.*Elapsed time: \([0-9:.]*\).*/\1/')
