@@ -60,6 +60,14 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["shift"]
 reason = "test_mode takes both reset pins around their synchronizers, so the tester drives them as plain inputs"
 
+# Scan inputs in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in", "u_walk.scan_in"]
+modes = ["func"]
+reason = "scan_in reaches only SI pins, which no scan flop samples while scan_en is 0, so the functional SDC declares setup from scan_in false and the port counts as asynchronous here; scripts/flat_timing.sh checks that every endpoint of scan_in is an SI pin held at SE = 0"
+
 # A constant out of the walk
 [[crossing]]
 scheme = "static"
