@@ -67,8 +67,10 @@ signoff:
 	$(MAKE) revision-constraints || status=1; \
 	$(MAKE) -j8 -k $(addprefix signed-,$(LEVELS)) $(addprefix signed-rev-,$(LEVELS)) || status=1; \
 	start=$$(date +%s); \
-	$(MAKE) -j4 -k checks check-flat-timing checks-rev check-flat-timing-rev || status=1; \
-	printf '%s\t%s\t%s\t%s\n' 'own checks' $$start $$(date +%s) $$status >>$(STAGE_TIMES); \
+	checks=0; \
+	$(MAKE) -j4 -k checks check-flat-timing checks-rev check-flat-timing-rev || checks=1; \
+	printf '%s\t%s\t%s\t%s\n' 'own checks' $$start $$(date +%s) $$checks >>$(STAGE_TIMES); \
+	[ $$checks = 0 ] || status=1; \
 	scripts/stage_times.sh $(BUILD) >$(BUILD)/stage_times.txt; \
 	cat $(BUILD)/stage_times.txt; \
 	exit $$status
