@@ -613,10 +613,15 @@ proc buffer_delays {} {
     set name [get_full_name $cell]
     set input [get_pins $name/A]
     set output [get_pins $name/Y]
-    set fast [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
-                        [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
-    set slow [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise],
-                        [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+    # A buffer on an untimed path has infinite arrivals, whose difference Tcl refuses
+    if { [catch {
+      set fast [expr {min([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                          [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+      set slow [expr {max([get_property $output arrival_max_rise] - [get_property $input arrival_max_rise],
+                          [get_property $output arrival_max_fall] - [get_property $input arrival_max_fall])}]
+    }] } {
+      continue
+    }
     if { $fast > 0 && $fast < 1000 && $slow > 0 && $slow < 1000 } {
       lappend early $fast
       lappend late $slow
