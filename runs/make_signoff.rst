@@ -1,67 +1,220 @@
 make signoff from a clean checkout
 ==================================
 
-``make signoff`` takes every level from synthesis to GDS, ECOs included, then runs ``signoff`` on each level and the project's own checks on sign-off's databases. It has not yet run end to end from a clean checkout. This record gives its schedule and the stage times measured so far, so that the whole run can be planned to fit about six hours on 15 cores.
+``make signoff`` takes every level from synthesis to GDS, ECOs included, then runs ``signoff`` on each level and the project's own checks on sign-off's databases. This record holds its first run end to end from a clean checkout, the clean run below. Every level passed sign-off on it and every own check passed, after one fix to the top's sign-off configuration that the run found.
 
 Schedule
 --------
 
-mk/signoff.mk runs the levels side by side (``make -j6`` over phony targets, each ORFS stage on its own pinned thread count):
+mk/signoff.mk runs the levels side by side (phony targets under one ``make -j``, each ORFS stage on its own pinned thread count):
 
 - the lane (placement on 3 threads, tree to GDS on 4), the walk (placement on 3, tree, routes and ECO on 8) and the top's synthesis start together,
 - each partition's sign-off starts as soon as its routed abstract is written (``-j 4``), while the top builds,
 - the top's floorplan waits for both routed abstracts, then placement, tree, routes and its three ECO steps (routes on 12 threads), then its sign-off (``-j 12``),
 - the own checks run last, four at a time: flat timing, the scan shift simulation and the measures of each level, and the four-state simulation.
 
+Since the clean run, ``make signoff`` also builds and signs off the hold and transition revision of each level beside the base (runs/revision.rst), and runs the own checks on it too. The clean run below predates that and built the base only.
+
 Every phase appends its start, end and exit status to build/stage_times.tsv, and ``scripts/stage_times.sh`` tabulates them with each ORFS stage's own elapsed time into build/stage_times.txt.
 
-Stage times measured so far
----------------------------
+Clean run
+---------
 
-None of these comes from one run of ``make signoff``. They are the flow's logged elapsed times of the builds named in each row, made stage by stage with the same targets and thread counts unless the row says otherwise.
+The run was made in a fresh clone of the repository with an empty build folder, by ``make signoff`` alone, on 15 cores with nothing else running for its first two hours. It started at 98b0565. Two minutes in, while the three syntheses ran, the clone was fast-forwarded to c36b094, which adds ``set_false_path -setup -to [get_ports scan_out*]`` to the top's functional SDC and changes two documents. The functional SDC is first read by the top's ECO measure, 77 minutes into the run, so every stage read the files of c36b094, and the run stands for that commit. The partitions' databases came out identical to the signed-off ones of runs/signoff.csv (the same slack to the picosecond in the flow's reports and in sign-off).
+
+.. list-table:: Phases (minutes from the start, build/stage_times.txt)
+   :header-rows: 1
+
+   * - phase
+     - start
+     - end
+     - minutes
+     - result
+   * - synthesis of the lane, the walk and the top, side by side
+     - 0.0
+     - 0.9
+     - 0.9
+     - ok
+   * - ard_lane floorplan and placement
+     - 0.8
+     - 4.0
+     - 3.2
+     - ok
+   * - ard_walk floorplan and placement
+     - 0.9
+     - 7.3
+     - 6.4
+     - ok
+   * - ard_lane clock tree to GDS (detailed route 13.7)
+     - 4.0
+     - 22.2
+     - 18.3
+     - ok
+   * - ard_walk clock tree to GDS (detailed route 20.2)
+     - 7.3
+     - 37.6
+     - 30.3
+     - ok
+   * - ard_lane sign-off
+     - 22.4
+     - 31.6
+     - 9.2
+     - SIGNOFF PASS
+   * - ard_walk ECO and routed abstract
+     - 37.6
+     - 49.3
+     - 11.6
+     - ok
+   * - ard_walk sign-off
+     - 49.3
+     - 70.8
+     - 21.5
+     - SIGNOFF PASS
+   * - koshi_ard floorplan and placement
+     - 49.3
+     - 53.6
+     - 4.4
+     - ok
+   * - koshi_ard clock tree to GDS (detailed route 16.3)
+     - 53.6
+     - 83.5
+     - 29.9
+     - ok
+   * - koshi_ard ECO: clock step 20.5, hold step 19.8, setup step 11.5
+     - 83.5
+     - 135.3
+     - 51.8
+     - ok
+   * - koshi_ard sign-off
+     - 135.3
+     - 153.6
+     - 18.3
+     - SIGNOFF FAIL (crossings)
+   * - own checks
+     - 153.6
+     - 159.6
+     - 6.0
+     - all passed (see below)
+   * - koshi_ard sign-off again, at 8ac57d5
+     - 164.6
+     - 185.7
+     - 21.1
+     - SIGNOFF PASS
+
+The whole run took 160 minutes, and 186 with the top's second sign-off, against the 5.9 hours estimated from earlier stage times. Most of those had been measured under loads of 12 to 35 from other runs. Detailed routing took 14, 20 and 16 minutes at the lane, walk and top, against 75 (the walk on 4 threads), 40 and 47 before. The top's drc took 18 minutes against 42.
+
+The top's first sign-off failed one check::
+
+    FAIL  crossings    7 of 8 items passed, 58 s
+            fail unlisted/func: 12 crossings with no [[crossing]] entry: scan_in[11] (asynchronous) to u_walk.scan_in[3] (clk_core).
+
+Sign-off takes an input with a false path as asynchronous, and 704a3f7 had declared setup from ``scan_in`` false in the functional mode (Design review, C2). The top had not had a whole sign-off run since. Each ``scan_in`` port drives a partition's ``scan_in`` pin, which leads only to SI pins that no flop samples while ``scan_en`` is 0. So 8ac57d5 lists these 12 crossings as static in the functional mode, with that reason, in signoff/koshi_ard.toml and the top's other configurations. A ``--only crossings`` run then passed, and ``make signoff-koshi_ard`` on the same database ended ``SIGNOFF PASS koshi_ard: 28 passed``.
+
+The phases table marks the own checks as failed, though every one of them passed. The recipe wrote the levels' status into the checks' row, which 9d11fa5 corrects.
+
+Sign-off figures
+^^^^^^^^^^^^^^^^
+
+From sign-off's report.json of each level (``scripts/signoff_summary.py``), the top's from its second sign-off. Both modes are timed at SS, TT and FF with 5% OCV, hold with 5 ps of uncertainty and setup with 33 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - phase
-     - minutes
-     - from
-   * - lane, synthesis to GDS (4 threads from the tree on)
-     - 43
-     - build of runs/signoff.csv's lane
-   * - lane sign-off, ``-j 4``
-     - 14
-     - runs/ard_lane_route.rst
-   * - walk, synthesis to GDS on 4 threads
-     - 111 (detailed route 75)
-     - build of runs/signoff.csv's walk
-   * - walk, tree to ECO GDS on 8 threads (tree 8.6, global route 9.7, detailed route 40.3, report 4.3, ECO 22 with its route 16, ECO report 3.4)
-     - 89
-     - rebuild of the signed-off walk from its placement at 862e6fe, under a load of 12 to 20 from other runs
-   * - walk sign-off, ``-j 3``
-     - 42 to 45
-     - runs/ard_walk_route.rst
-   * - top, floorplan to GDS (12 threads for the routes)
-     - 79 (detailed route 47)
-     - run J (runs/koshi_ard_route.rst)
-   * - top, ECO clock, hold and setup steps
-     - about 110 (detailed routes 32, about 30 and 19)
-     - run J
-   * - top sign-off, ``-j 12``
-     - 43 (drc 42)
-     - run J after its ECO
-   * - flat timing, 4 sessions and their reference sessions
-     - 7
-     - 704a3f7 on run J
-   * - own checks, the rest
-     - under 10
-     - scan shift simulation of the top about 6, measures about 1 each, four-state under 1
+   * - figure
+     - ard_lane
+     - ard_walk
+     - koshi_ard
+   * - verdict
+     - PASS
+     - PASS
+     - PASS
+   * - setup WNS, func SS / TT / FF (ps)
+     - +34.88 / +347.49 / +394.26
+     - +165.24 / +329.74 / +378.90
+     - +13.73 / +161.05 / +235.44
+   * - setup WNS, shift SS (ps)
+     - +4,370.87
+     - +4,084.58
+     - +3,958.40
+   * - hold WNS, func SS / TT / FF (ps)
+     - +18.94 / +10.68 / +7.25
+     - +19.05 / +17.42 / +4.54
+     - +16.39 / +7.29 / +1.38
+   * - hold WNS, shift SS / TT / FF (ps)
+     - +18.94 / +10.68 / +7.25
+     - +19.05 / +17.42 / +4.54
+     - +20.29 / +9.99 / +1.38
+   * - static IR drop, worst rail
+     - 0.51%
+     - 0.32%
+     - 1.77%
+   * - placed cells
+     - 10,663
+     - 32,793
+     - 33,335
+   * - cell area (um2)
+     - 1,292.2
+     - 4,112.0
+     - 4,695.8
+   * - utilisation
+     - 56.3%
+     - 47.4%
+     - 81.8%
+   * - power at TT (mW)
+     - 23.74
+     - 29.48
+     - 132.23
 
-The walk's rebuild on 8 threads gave a DEF identical to the signed-off walk's, before its ECO and after it (header lines aside), and the same slack in the flow's final report (setup +165.24 ps, hold +4.54 ps), so the thread count moves the walk's runtime and not its result. Its detailed route took 40 minutes against 75 on 4 threads.
+Own checks
+^^^^^^^^^^
 
-Along the critical path (walk, top, top sign-off, checks) these add up to about 1.8 + 3.2 + 0.7 + 0.2 = 5.9 hours. The partitions' sign-offs and the top's synthesis lie off that path.
+All on the run's databases, from the run's log.
 
-A trial of the top's half on the partitions of runs/signoff.csv (a clean clone, the top from its synthesis on, ``make koshi_ard-place``, ``koshi_ard-final`` and ``koshi_ard-eco``) ran beside the walk's rebuild and other work, under a load of 12 to 35 on 15 cores, so its times are upper bounds: placement 9.6 minutes, tree to GDS 73 minutes (detailed route 46, clean), ECO clock step 53 minutes. Its results are in the section below.
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - four-state simulation (``scripts/four_state_reset.sh``)
+     - FOUR-STATE PASS, 4 runs, every control output known from cycle 12
+   * - scan shift simulation
+     - SCAN SHIFT PASS at every level: lane 2 chains, walk 4, top 12 chains of 1,061 to 1,062 flops
+   * - SLVT share of cells
+     - lane 16.0%, walk 15.8%, top 8.8% (at most 35%)
+   * - hold buffers, share of cell area
+     - lane 3.35%, walk 2.47%, top 7.79% (under 8%)
+   * - port register skew at SS / FF (max less min)
+     - lane 18 / 15 ps, walk 47 / 44 ps, top 62 / 42 ps at its ``clk_core`` port registers (604 to 666 ps into the tree at SS)
+   * - ``clk_reg`` against ``clk_core``, mean arrivals
+     - top +25 ps at SS, -8 ps at FF (within 30 ps)
+   * - flat timing (``scripts/flat_timing.sh``)
+     - FLAT PASS: func SS setup +13.7 ps, hold +16.4 ps; func FF hold +1.4 ps; shift SS hold +20.3 ps, shift FF hold +1.4 ps; every ``scan_in`` endpoint an SI pin held by SE = 0
+
+The top's hold buffers grew from 6.83% of its cell area on run J to 7.79% here. Its hold step put 1,051 hold buffers on 398 endpoints (run J's put 395 cells in all), because this top came out of the router with hold at -32.4 ps in the flow's own report, against -46.0 ps for run K. The top's ECO found ``clk_reg`` 108.8 ps early at SS and added four BUFx4 at its root. This build of the top did not repeat run K, although the RTL, the partitions' views and the thread counts were the same. That was not traced. The routed top is runs/koshi_ard_routed_clean.png.
+
+The top's ECO steps
+^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edits
+     - flow's setup / hold after it (ps)
+   * - routed, before the ECO
+     -
+     - -34.07 / -32.42
+   * - clock step
+     - 51 cells new, resized or moved
+     - -28.04 / -37.91
+   * - hold step
+     - 1,114 cells: 4 BUFx4 at the ``clk_reg`` root, 5 BUFx4 ahead of early port registers, 1,051 hold buffers
+     - -14.54 / -63.91
+   * - setup step
+     - 68 cells to SLVT, 8 nets routed again on M4 to M7, all on the paths from ``u_reset_control.core_reset_n`` to the configuration registers
+     - +7.54 / -63.91
+
+The flow's hold figure is taken with ``scan_en`` free and the flow's own SDC, and is not sign-off's. Sign-off's hold on the same database is +1.38 ps.
 
 Trial of the top's half, run K
 ------------------------------
@@ -104,8 +257,12 @@ Run K is the top built afresh in a clean clone at 32ad638 on the partitions of r
 
 The hold step found that flop 128.7 ps early against clk_core's port registers at SS and put 3 BUFx4 ahead of its clock pin, and it needed 9 hold buffers on its SI pin (8 were put in). Its path to ``scan_out[3]`` then misses the functional mode's half-period output budget by 27.8 ps, beyond the 5 ps that the setup step takes on. As with ``scan_in``, ``scan_out`` carries nothing in the functional mode, but no exception was added here. The run shows that the top's ECO does not yet reach sign-off on every database that the flow makes, which the clean run needs. The times are upper bounds, measured under a load of 12 to 35 on 15 cores.
 
+The clean run's top, built from the same RTL and partitions, did not reproduce run K's routed database, so the scan_out path of run K was not met again. The functional SDC now times only hold at ``scan_out`` (Design review, C6).
+
 Open
 ----
 
-- No end-to-end run. The session that schedules it must start it first, since it takes about six hours.
-- The top's three ECO steps are the longest part of the path, each with a detailed route of the whole top, and on run K the hold step left an output setup miss of 27.8 ps into ``scan_out[3]`` that the setup step is not built to close.
+- The top's hold buffers take 7.79% of its cell area, close to the 8% bar, and the revision adds more.
+- The walk's port buffers still stand away from their pins, and the walk's ECO names its cells (runs/ard_walk_route.rst).
+- Two clock nets exceed 110 ps, which sign-off holds to the data limit (signoff/pending).
+- Why the top's build differs from run K's was not traced.

@@ -320,3 +320,12 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 0 (router)
      - not measured
      - make_signoff.rst
+   * - clean run, make signoff at c36b094
+     - every level from synthesis to sign-off in one ``make signoff`` from an empty build folder: lane and walk identical to their signed-off databases, SIGNOFF PASS; the top after its three-step ECO SIGNOFF PASS (28 passed) once its crossings entry for ``scan_in`` was added (8ac57d5); own checks all pass
+     - +13.7 (top); lane +34.9, walk +165.2
+     - 0
+     - +1.38 (top); lane +7.25, walk +4.54
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 4,695.8
+     - make_signoff.rst ("Clean run")

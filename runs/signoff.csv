@@ -33,16 +33,16 @@ koshi_ard,bench_throughput_bases_per_cycle,3.5898
 koshi_ard,bench_workload_cycles,9337
 koshi_ard,bench_workload_end_ns,11348.5
 koshi_ard,bench_workload_start_ns,966.884
-koshi_ard,cell_area_um2,4656.46
+koshi_ard,cell_area_um2,4695.81
 koshi_ard,core_area_um2,42939.6
 koshi_ard,die_area_um2,44749.7
-koshi_ard,excepted_endpoints,12
-koshi_ard,exceptions,4
-koshi_ard,hold_slack_ns,0.000562
+koshi_ard,excepted_endpoints,36
+koshi_ard,exceptions,6
+koshi_ard,hold_slack_ns,0.001384
 koshi_ard,max_delays_ns,1.111
 koshi_ard,period_ns,1.111
-koshi_ard,power_mw,132.256
-koshi_ard,setup_slack_ns,0.008524
+koshi_ard,power_mw,132.23
+koshi_ard,setup_slack_ns,0.013726
 koshi_ard,synth_cells,28371
-koshi_ard,timed_endpoints,28401
-koshi_ard,wire_length_um,246223
+koshi_ard,timed_endpoints,28377
+koshi_ard,wire_length_um,245614
