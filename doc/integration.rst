@@ -48,36 +48,10 @@ ASAP7 has one set of extraction rules, so the flow extracts one set of parasitic
 
 The constraints of each mode and corner are written by ``write_sdc`` from an openroad session that has read the database, the extraction and then the mode's own SDC with that corner's Liberty, as sign-off reads them. The project's SDC places its port budgets with a helper of the sign-off tools that is not delivered, so the written SDC names the chosen reference register and gives every delay as a number, and reads without that helper. The helper takes the register nearest the clock's mean arrival at the session's corner, which is a different register at each corner, so each corner has its own file. A register chosen for all three corners at once would time the ports a few picoseconds away from sign-off. The first lines of each file give each clock's reference register and its mean arrival. Times are in ps and capacitances in fF, as in the kit's Liberty.
 
-Figures of the release
-^^^^^^^^^^^^^^^^^^^^^^
+Figures of the views
+^^^^^^^^^^^^^^^^^^^^
 
-The release views are written from the databases of one ``make signoff`` run from a clean checkout. Their figures are filled in from that run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - ``ard_lane``
-     - ``ard_walk``
-     - ``koshi_ard``
-   * - setup and hold slack, base
-     - from the release run
-     - from the release run
-     - from the release run
-   * - setup and hold slack, revision
-     - from the release run
-     - from the release run
-     - from the release run
-   * - mean ``clk_core`` arrival at SS and FF
-     - from the release run
-     - from the release run
-     - from the release run
-   * - view sizes
-     - from the release run
-     - from the release run
-     - from the release run
-
-The latest recorded sign-off figures are those of the lane's run 3 ("ard_lane routing and first sign-off"), the walk after its ECO ("ard_walk routing and sign-off") and the top's run J after its three-step ECO ("koshi_ard clock tree and routing", "Whole sign-off run after the setup step").
+The base views come from the databases of one ``make signoff`` run from a clean checkout at c36b094, in which every level passed sign-off (runs/make_signoff.rst, "Clean run"). The revision's come from its first run on those databases (runs/revision.rst).
 
 .. list-table::
    :header-rows: 1
@@ -86,18 +60,30 @@ The latest recorded sign-off figures are those of the lane's run 3 ("ard_lane ro
      - ``ard_lane``
      - ``ard_walk``
      - ``koshi_ard``
-   * - setup slack at SS
+   * - setup slack at SS, base
      - +34.9 ps
      - +165.2 ps
-     - +8.5 ps
-   * - hold slack
-     - +7.2 ps
-     - +4.5 ps
-     - +0.56 ps
+     - +13.7 ps
+   * - hold slack at FF, base (5 ps uncertainty)
+     - +7.25 ps
+     - +4.54 ps
+     - +1.38 ps
+   * - mean ``clk_core`` arrival at the port registers, SS / FF
+     - 293 / 158 ps
+     - 393 / 218 ps
+     - 646 / 377 ps
    * - static IR drop, worst rail
-     - 3.5 mV (0.51% of 0.7 V)
-     - 2.3 mV (0.32% of 0.7 V)
-     - 12.4 mV (1.77% of 0.7 V)
+     - 0.51% of 0.7 V
+     - 0.32% of 0.7 V
+     - 1.77% of 0.7 V
+   * - setup slack at SS, revision
+     - +29.8 ps
+     - +160.0 ps
+     - see runs/revision.rst
+   * - hold slack at FF, revision (10 ps uncertainty)
+     - +3.83 ps
+     - +5.31 ps
+     - see runs/revision.rst
 
 Outline and pins
 ----------------
@@ -142,7 +128,7 @@ Inside, each partition routes signals on M2 to M6 (``top_layer`` M6) and leaves 
 Clocks
 ------
 
-``clk_core`` is the only clock pin. It clocks the lanes, the walk and the top's data path at 900 MHz (1.111 ns). The block divides it by two in ``ard_clock_div`` into ``clk_reg`` (450 MHz), which clocks the register file and the AXI4-Lite port. ``clk_reg`` is synchronous to ``clk_core``, every rising edge of ``clk_reg`` falls on a rising edge of ``clk_core``, and paths between the two are timed as ordinary one-period paths. The block's tree holds the mean arrival of ``clk_reg`` at its registers within 30 ps of ``clk_core``'s (+28 ps at SS and -8 ps at FF on run J after its three-step ECO, "koshi_ard clock tree and routing", "Setup step on run J").
+``clk_core`` is the only clock pin. It clocks the lanes, the walk and the top's data path at 900 MHz (1.111 ns). The block divides it by two in ``ard_clock_div`` into ``clk_reg`` (450 MHz), which clocks the register file and the AXI4-Lite port. ``clk_reg`` is synchronous to ``clk_core``, every rising edge of ``clk_reg`` falls on a rising edge of ``clk_core``, and paths between the two are timed as ordinary one-period paths. The block's tree holds the mean arrival of ``clk_reg`` at its registers within 30 ps of ``clk_core``'s (+25 ps at SS and -8 ps at FF on the clean run, runs/make_signoff.rst).
 
 The divider has no reset and runs through every reset, so its phase after power-up is not fixed. ``reg_phase`` is high in each core cycle that ends on a rising edge of ``clk_reg``. A master of the AXI4-Lite port that runs on ``clk_core`` must change its ``s_axil_`` outputs and sample the block's only on the core edges that end a cycle in which ``reg_phase`` is high (Interface of koshi-ard, "Clocks and resets"). With ``test_mode`` high, ``clk_reg`` is ``clk_core`` itself.
 
@@ -199,14 +185,14 @@ Every port is registered inside the block, except the ready inputs of the output
 
 The inside figure is the period less the outside budget and the 33 ps of setup uncertainty. In shift mode every port gets 5,000 ps of the 10 ns test period outside, with 0 ps as its minimum.
 
-A budget counts from the mean arrival of the clock edge at the block's registers of that clock, not from the ``clk_core`` pin. Each hand-off SDC names the register nearest that mean at its corner and gives the mean in its first lines. Sign-off holds every register on a port path within 5% of the period of that mean at every corner (55.6 ps for ``clk_core`` in the functional mode). On run J after its three-step ECO the top's ``clk_core`` port registers were clocked 638 to 699 ps after the edge at ``clk_core`` at SS and 374 to 421 ps after it at FF ("koshi_ard clock tree and routing", "Setup step on run J").
+A budget counts from the mean arrival of the clock edge at the block's registers of that clock, not from the ``clk_core`` pin. Each hand-off SDC names the register nearest that mean at its corner and gives the mean in its first lines. Sign-off holds every register on a port path within 5% of the period of that mean at every corner (55.6 ps for ``clk_core`` in the functional mode). On the clean run the top's ``clk_core`` port registers were clocked 604 to 666 ps after the edge at ``clk_core`` at SS and 355 to 397 ps after it at FF (runs/make_signoff.rst).
 
 Seen from the chip, take ``t`` as the time at which an edge reaches the ``clk_core`` pin and ``M`` as the block's mean insertion delay at the corner, which the SDC of that corner gives. Data launched on that edge into ``s_axis_`` must reach its pins by ``t + M + 500 ps`` and must not change there before ``t + M``. An ``m_axis_`` output launched on that edge is valid at its pin by ``t + M + 523 ps`` and keeps its old value until ``t + M``, which leaves a chip register clocked at ``t + M + 1,111 ps`` 555 ps for its wire and setup. A chip register on such a link that is clocked earlier or later than the block's registers moves that difference from one side of the link's budget to the other, between setup and hold, so the chip's tree should give the block's ``clk_core`` pin its edge ``M`` ahead of the chip's registers on these links. Timing of the chip with the block's Liberty, or with its netlist and SPEF under the hand-off SDC, takes all of this into account by itself.
 
 Scan and test mode
 ------------------
 
-Scan is full. Every flop is on a chain except the two stages of each reset synchronizer and the clock divider's flop. The block has 12 chains, ``scan_in[k]`` to ``scan_out[k]``. Each runs through some of the top's flops and then one partition chain, eight of them lane chains and four walk chains. On run J after its three-step ECO the chains held up to 1,062 flops each, against 2,000 allowed, and every chain shifted in simulation ("koshi_ard clock tree and routing", "Whole sign-off run after the setup step"). The scan flops have an inverted output only, so a bit that passes an odd number of flops leaves its chain inverted, and the pattern tools must read each chain's inversions from the netlist. The chain order is in build/LEVEL/results/scan_chains.tsv, written by flow/scripts/scan_stitch.tcl.
+Scan is full. Every flop is on a chain except the two stages of each reset synchronizer and the clock divider's flop. The block has 12 chains, ``scan_in[k]`` to ``scan_out[k]``. Each runs through some of the top's flops and then one partition chain, eight of them lane chains and four walk chains. On the clean run the chains held 1,061 to 1,062 flops each, against 2,000 allowed, and every chain shifted in simulation (runs/make_signoff.rst). The scan flops have an inverted output only, so a bit that passes an odd number of flops leaves its chain inverted, and the pattern tools must read each chain's inversions from the netlist. The chain order is in build/LEVEL/results/scan_chains.tsv, written by flow/scripts/scan_stitch.tcl.
 
 .. list-table::
    :header-rows: 1
@@ -265,9 +251,8 @@ Both revisions keep 33 ps of setup uncertainty and 110 ps on clock nets. The rev
 Open items
 ----------
 
-- The design is not signed off yet. That takes one ``make signoff`` from a clean checkout that passes at every level with the project's own scripts, and it has not run end to end. The release views come from that run.
-- The revision's ECO, its databases and its sign-off are not made yet. "Estimate of the hold and transition revision" measured the signed-off databases against its targets: hold at FF fails on one walk endpoint (-0.46 ps) and 22 top endpoints (worst -4.44 ps), and 22 lane, 219 walk and 86 top data nets exceed 110 ps at SS.
-- Two clock nets exceed the 110 ps clock transition on the signed-off databases: the walk's ``clk_core`` port net at 130.1 ps and the top's trunk ``clknet_3_3_0_clk_core_regs`` at 112.0 ps at SS. Sign-off holds them to the 150 ps data limit, because the timer does not take their pins for clock pins.
+- The base revision is signed off. The hold and transition revision is not: its walk leaves 216 data pins over 110 ps (runs/revision.rst), and release 1.0 has not been made.
+- Two clock nets exceed the 110 ps clock transition: the walk's ``clk_core`` port net and a trunk of the top's tree at SS. Sign-off holds them to the 150 ps data limit in the base, because the timer does not take their pins for clock pins.
 - The walk's port buffers stand up to 64 um from their pins. A placement step that puts them at their pins was tried and is not in the flow yet.
 - The memories are the kit's fakeram and fakeregfile macros. Their Liberty is typical only and carries a 10% derate in every timing, so figures that rest on them are estimates. The kit gives them no layout, so their cells in the GDS are empty.
 - ``make handoff`` has run on a base lane only. The views of the walk, the top and the revision have not been written or read yet.
