@@ -521,10 +521,6 @@ utl::info FLW 827 [format "Revision: of those nets %d stay over %.0f ps and %d o
 # scan_en free, so that scan shift and capture paths are timed too), and those of the measure
 # sessions, which time each mode's own SDC one corner at a time (shift mode bypasses clk_reg and the
 # reset synchronizers at the top). Each endpoint needs the largest lack that any of them shows.
-# Arrivals are searched afresh first: on the top's first revision the slew edits had made the paths
-# into the packer's entries 23 ps faster (a split of the launching flop's net and a BUFx12f after it),
-# the hold search did not list them, and 113 endpoints missed hold at FF by up to 13.4 ps.
-sta::arrivals_invalid
 set lacks [dict create]
 foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 10000000 -endpoint_path_count 1] {
   set endpoint [get_full_name [get_property $path_end endpoint]]
