@@ -87,3 +87,44 @@ Three causes were read off the result, with the flow's extraction, which gives t
 - The clock root, which the revision freezes: ``clk_core`` at 122.5 ps and ``clkbuf_0_clk_core/A`` at 128.7 ps (signoff/pending, clock_net_slew).
 
 The rest are nets that the router lengthened after the ECO had timed them on their old wires. This is the first of the attempts at the walk's transition target, and it stands in signoff/pending.
+
+The top's first revision
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's revision read the revised partitions' views and GDS. It took 28 minutes and its sign-off 22 (the failed first try aside). It resized 331 drivers and split 250 nets for slew, and put in 190 slower twins and 521 hold buffers on 453 endpoints, with 3.77% of the base's cells edited and 0.72% moved. Sign-off ended ``SIGNOFF FAIL koshi_ard_rev: 26 passed; failed: slack, electrical, levels``::
+
+    FAIL  slack        35 of 39 items passed, 94 s
+            fail hold/func/FF: -0.013371 ns (at least 0), u_packer.input_data[155]$_SDFF_PN0_/QN to u_packer.u_buffer.entries[0][155]$_DFFE_PP_/D; 113 of 11204 endpoints miss, by 0.24 ns in all
+            fail hold/func/TT: -0.009746 ns (at least 0), ...; 8 of 11204 endpoints miss
+    FAIL  electrical   7 of 13 items passed, 86 s
+            fail slew/func/SS: 17 pins over; worst u_dealer.capture_data[35]$_SDFF_PN0_/D 0.1406 ns (at most 0.11), u_dealer.capture_data[2]$_SDFF_PN0_/D 0.124 ns (at most 0.11)
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail ard_walk: build/signoff/ard_walk_rev/report.json says FAIL
+
+Setup kept +11.31 ps at SS, and the static IR drop stayed 1.77%. The worst hold path, read at FF against the base, shows the cause. The slew step split the net of the packer's input register ``u_packer.input_data[155]`` and took its next buffer from BUFx5 to BUFx12f, which made the path into the buffer entry 23 ps faster (arrival 378.2 ps against 401.3 ps). The hold step's search did not list the endpoint. A second try (9193fb9) searched the arrivals afresh before the hold step, on the guess that they were stale after the slew step's trial swaps, but it listed the same 538 endpoints and gave the same counts of twins and hold buffers, so it was stopped before routing and reverted (516aaac). The likely cause, not yet shown, is that a split net keeps its old wire's parasitics in the ECO's session until it is routed, so the session times the launching flop with its old load. Timing the edited nets from placement estimates, or a second ECO round on the routed revision, would see it. These are the first and second attempts at the top's revised hold. The own measure adds a second miss: the hold buffers take 8.45% of the top's cell area, over the 8% bar, since the base already carries 7.79%. The scan shift simulation passes on the revised netlists of all three levels, and the lane's and the walk's measures pass.
+
+Own checks on the revision
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+With ``REVISION=rev``, on the revised databases of the first run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift simulation
+     - SCAN SHIFT PASS at every level (lane 2 chains, walk 4, top 12)
+   * - level measures
+     - lane and walk pass; the top fails on its hold buffers, 8.45% of cell area against under 8% (SLVT 8.4%, ``clk_reg`` +19 ps at SS and -13 ps at FF from ``clk_core``)
+   * - flat timing
+     - FLAT FAIL: func SS setup +11.3 ps and hold +0.4 ps, FF hold -13.4 ps in both modes on the same 113 packer endpoints that the top's sign-off finds, and no other miss across the partitions' boundaries
+   * - edits against the base (``scripts/revision_count.sh``)
+     - REVISION COUNT PASS at every level, no clock-tree cell, clock net or macro changed
+
+Open
+----
+
+- The walk's and the top's transition misses and the top's hold miss stand in signoff/pending as the revision's first results. The next attempts are an ECO round on the routed revision, which times the edited nets on their new wires, a split that shares a net's loads out instead of taking them all, and a buffer at each far input pin of the walk.
+- The top's hold buffers already take 7.79% of its cell area in the base. The revision cannot stay under 8% with hold buffers alone, so the base's share is to be cut at its cause, the skew between the top's clock branches.
+- ``make signoff`` now builds the revision beside the base, but has not yet run end to end that way. Its sign-offs of the revision record into runs/signoff.csv.

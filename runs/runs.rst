@@ -329,3 +329,39 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 0 (router); sign-off drc and lvs pass
      - 4,695.8
      - make_signoff.rst ("Clean run")
+   * - ard_lane revision 1
+     - hold and transition revision on the clean run's lane: 306 cells edited (2.87%), 42 moved (0.39%); SIGNOFF PASS (28 passed)
+     - +29.8
+     - 0
+     - +3.83 (10 ps uncertainty)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 1,313.7
+     - revision.rst
+   * - ard_walk revision 1
+     - the same on the walk: 1,261 cells edited (3.85%), 181 moved (0.55%); SIGNOFF FAIL, electrical only (216 data pins over 110 ps)
+     - +160.0
+     - 0
+     - +5.31 (10 ps uncertainty)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 4,220.0
+     - revision.rst
+   * - koshi_ard revision 1
+     - the same on the top with the revised partitions: 1,256 cells edited (3.77%), 239 moved (0.72%); SIGNOFF FAIL (slack, electrical, levels); hold buffers 8.45%
+     - +11.3
+     - 0
+     - -13.37 (113 endpoints at FF)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 4,782.5
+     - revision.rst
+   * - koshi_ard revision 2
+     - a fresh arrival search before the hold step: the same 538 endpoints and edit counts as revision 1, stopped in detailed routing
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - revision.rst
