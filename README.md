@@ -4,7 +4,7 @@ koshi-ard is the aligned-read decoder of a genomic storage card controller. Comp
 
 <img src="runs/koshi_ard_routed_clean.png" alt="The routed top of the clean run: four lanes on the west edge, the walk on the east, the packer in the north strip" width="160">
 
-The base revision (standard SKU) is signed off. One `make signoff` from a clean checkout at c36b094 built every level from an empty folder and gave SIGNOFF PASS at the lane, the walk and the top, and flat timing, the scan shift simulation, the four-state simulation and the level measures all passed (runs/make_signoff.rst). The top passed on its second sign-off run of the same database, after a crossings entry for `scan_in` that the first run asked for (8ac57d5).
+The base revision (standard SKU) has SIGNOFF PASS at every level on the databases of one clean run. One `make signoff` from a clean checkout at c36b094 built every level from an empty folder, gave SIGNOFF PASS at the lane and the walk, and flat timing, the scan shift simulation, the four-state simulation and the level measures all passed on it (runs/make_signoff.rst). The top's sign-off in that run failed only its crossings check, which asked for an entry for `scan_in`. With that entry (8ac57d5), a second sign-off run of the same top database ended SIGNOFF PASS. A `make signoff` that passes without that second run has not been made yet.
 
 The hold and transition revision (long-life SKU) has run once, on the databases of that run (runs/revision.rst). Its lane passes sign-off. Its walk meets timing but leaves 216 data pins over 110 ps, and its top misses hold by 13.4 ps at FF on 113 endpoints, leaves 17 data pins over 110 ps and goes over the 8% hold-buffer bar (8.45%). The revision is not signed off, and release 1.0 has not been made.
 
