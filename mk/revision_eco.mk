@@ -32,15 +32,48 @@ revision_flow_koshi_ard := PARTITION_VIEW_DIR=rev/routed ADDITIONAL_GDS='$(revis
 revision_inputs_koshi_ard := $(revision_partition_views) $(revision_partition_gds)
 
 # The top's ECO removes every signal wire but the clock nets' before routing, as its base ECO does
-# (DRT-1231); the partitions route again only what the ECO touched.
+# (DRT-1231), and so does the walk's, whose first round with only the touched nets routed again
+# stopped on DRT-1231 at a flop's D pin (runs/revision.rst); the lane routes again only what the
+# ECO touched.
 revision_reroute_ard_lane := touched
-revision_reroute_ard_walk := touched
+revision_reroute_ard_walk := signal
 revision_reroute_koshi_ard := signal
 
-revision_orfs = $(call orfs,$(1),/rev) NUM_CORES=$(revision_cores_$(1)) $(revision_flow_$(1))
+revision_orfs = $(call orfs,$(1),/$(if $(2),$(2),rev)) NUM_CORES=$(revision_cores_$(1)) $(revision_flow_$(1))
 
 .PHONY: $(foreach level,$(REVISION_LEVELS),$(level)-revision $(level)-revision-timing $(level)-revision-count)
 .PHONY: $(addsuffix -revision-abstract,$(PARTITIONS)) revision-count-bad
+
+# One round of the ECO: level, its folder under the level's build, the folder of the database that
+# it reads (6_final.odb with its extraction), its number, and the flow's steps after it
+define revision_round
+# Hold endpoints of the round's input in each mode at each corner, with that mode's revision SDC
+$(foreach mode,$(REVISION_MODES),$(foreach corner,$(REVISION_CORNERS),$(BUILD)/$(1)/$(2)/measure/$(mode)_$(corner)_hold.tsv)): \
+		$(BUILD)/$(1)/$(2)/measure/%_hold.tsv: $(3)/6_final.odb flow/scripts/revision_measure.tcl \
+		$(REVISION_CONSTRAINTS)/$(1)_func.sdc $(REVISION_CONSTRAINTS)/$(1)_shift.sdc $(revision_inputs_$(1))
+	$$(call revision_orfs,$(1),$(2)) run CORNERS=$$(lastword $$(subst _, ,$$*)) REVISION_MODE=$$(firstword $$(subst _, ,$$*)) \
+		REVISION_ODB=$(3)/6_final.odb REVISION_SPEF=$(3)/6_final.spef \
+		REVISION_SDC=$(REVISION_CONSTRAINTS)/$(1)_$$(firstword $$(subst _, ,$$*)).sdc REVISION_OUT=$(BUILD)/$(1)/$(2)/measure \
+		RUN_LOG_NAME_STEM=measure_$$* RUN_SCRIPT=$(CURDIR)/flow/scripts/revision_measure.tcl
+	grep -q '^REVISION MEASURE DONE $$*$$$$' $(BUILD)/$(1)/$(2)/logs/measure_$$*.log
+
+# Edits, placement and routing
+$(BUILD)/$(1)/$(2)/results/6_1_fill.odb: $(3)/6_final.odb $(BUILD)/$(1)/rev/base/6_final.odb flow/scripts/revision_eco.tcl \
+		$(REVISION_CONSTRAINTS)/$(1)_flow.sdc \
+		$(foreach mode,$(REVISION_MODES),$(foreach corner,$(REVISION_CORNERS),$(BUILD)/$(1)/$(2)/measure/$(mode)_$(corner)_hold.tsv))
+	rm -f $$@
+	mkdir -p $(BUILD)/$(1)/$(2)/results
+	$$(call revision_orfs,$(1),$(2)) run RESULTS_DIR=$(3) ECO_RESULTS_DIR=$(BUILD)/$(1)/$(2)/results \
+		REVISION_SDC=$(REVISION_CONSTRAINTS)/$(1)_flow.sdc REVISION_MEASURE=$(BUILD)/$(1)/$(2)/measure REVISION_ROUND=$(4) \
+		REVISION_ORIGIN=$(BUILD)/$(1)/rev/base/6_final.odb \
+		REVISION_REROUTE=$(revision_reroute_$(1)) RUN_LOG_NAME_STEM=revision_eco RUN_SCRIPT=$(CURDIR)/flow/scripts/revision_eco.tcl
+	test -f $$@
+	cp $(BUILD)/$(1)/$(2)/results/6_1_fill.sdc $(BUILD)/$(1)/$(2)/results/5_route.sdc
+
+# Final report and extraction, as for the base's ECO levels, and the GDS of the last round
+$(BUILD)/$(1)/$(2)/results/$(6): $(BUILD)/$(1)/$(2)/results/6_1_fill.odb flow/scripts/final_corners.tcl $(revision_inputs_$(1))
+	$$(call revision_orfs,$(1),$(2)) $(5)
+endef
 
 define revision_rules
 # Copy of the base, which the revision reads and counts against
@@ -49,36 +82,16 @@ $(BUILD)/$(1)/rev/base/6_final.odb: $(revision_base_$(1))/6_final.gds
 	cp $(revision_base_$(1))/6_final.spef $(revision_base_$(1))/6_final.sdc $(BUILD)/$(1)/rev/base/
 	cp $(revision_base_$(1))/6_final.odb $$@
 
-# Hold endpoints of the base in each mode at each corner, with that mode's revision SDC
-$(foreach mode,$(REVISION_MODES),$(foreach corner,$(REVISION_CORNERS),$(BUILD)/$(1)/rev/measure/$(mode)_$(corner)_hold.tsv)): \
-		$(BUILD)/$(1)/rev/measure/%_hold.tsv: $(BUILD)/$(1)/rev/base/6_final.odb flow/scripts/revision_measure.tcl \
-		$(REVISION_CONSTRAINTS)/$(1)_func.sdc $(REVISION_CONSTRAINTS)/$(1)_shift.sdc $(revision_inputs_$(1))
-	$$(call revision_orfs,$(1)) run CORNERS=$$(lastword $$(subst _, ,$$*)) REVISION_MODE=$$(firstword $$(subst _, ,$$*)) \
-		REVISION_ODB=$(BUILD)/$(1)/rev/base/6_final.odb REVISION_SPEF=$(BUILD)/$(1)/rev/base/6_final.spef \
-		REVISION_SDC=$(REVISION_CONSTRAINTS)/$(1)_$$(firstword $$(subst _, ,$$*)).sdc REVISION_OUT=$(BUILD)/$(1)/rev/measure \
-		RUN_LOG_NAME_STEM=measure_$$* RUN_SCRIPT=$(CURDIR)/flow/scripts/revision_measure.tcl
-	grep -q '^REVISION MEASURE DONE $$*$$$$' $(BUILD)/$(1)/rev/logs/measure_$$*.log
-
-# Edits, placement and routing
-$(BUILD)/$(1)/rev/results/6_1_fill.odb: $(BUILD)/$(1)/rev/base/6_final.odb flow/scripts/revision_eco.tcl \
-		$(REVISION_CONSTRAINTS)/$(1)_flow.sdc \
-		$(foreach mode,$(REVISION_MODES),$(foreach corner,$(REVISION_CORNERS),$(BUILD)/$(1)/rev/measure/$(mode)_$(corner)_hold.tsv))
-	rm -f $$@
-	mkdir -p $(BUILD)/$(1)/rev/results
-	$$(call revision_orfs,$(1)) run RESULTS_DIR=$(BUILD)/$(1)/rev/base ECO_RESULTS_DIR=$(BUILD)/$(1)/rev/results \
-		REVISION_SDC=$(REVISION_CONSTRAINTS)/$(1)_flow.sdc REVISION_MEASURE=$(BUILD)/$(1)/rev/measure \
-		REVISION_REROUTE=$(revision_reroute_$(1)) RUN_LOG_NAME_STEM=revision_eco RUN_SCRIPT=$(CURDIR)/flow/scripts/revision_eco.tcl
-	test -f $$@
-	cp $(BUILD)/$(1)/rev/results/6_1_fill.sdc $(BUILD)/$(1)/rev/results/5_route.sdc
-
-# Final report, extraction and GDS, as for the base's ECO levels
-$(BUILD)/$(1)/rev/results/6_final.gds: $(BUILD)/$(1)/rev/results/6_1_fill.odb flow/scripts/final_corners.tcl $(revision_inputs_$(1))
-	$$(call revision_orfs,$(1)) do-6_final.sdc do-6_report do-gds
+# The first round times the edited nets on their old wires and estimates; the second reads the
+# first's routed extraction and mends what it left (runs/revision.rst)
+$(call revision_round,$(1),rev1,$(BUILD)/$(1)/rev/base,1,do-6_final.sdc do-6_report,6_final.odb)
+$(call revision_round,$(1),rev,$(BUILD)/$(1)/rev1/results,2,do-6_final.sdc do-6_report do-gds,6_final.gds)
+$(BUILD)/$(1)/rev1/results/6_final.spef: $(BUILD)/$(1)/rev1/results/6_final.odb
 
 # The result with each mode's revision SDC at each corner
 $(BUILD)/$(1)/rev/timing/%.txt: $(BUILD)/$(1)/rev/results/6_final.gds flow/scripts/revision_measure.tcl \
 		$(REVISION_CONSTRAINTS)/$(1)_func.sdc $(REVISION_CONSTRAINTS)/$(1)_shift.sdc
-	$$(call revision_orfs,$(1)) run CORNERS=$$(lastword $$(subst _, ,$$*)) REVISION_MODE=$$(firstword $$(subst _, ,$$*)) \
+	$$(call revision_orfs,$(1),rev) run CORNERS=$$(lastword $$(subst _, ,$$*)) REVISION_MODE=$$(firstword $$(subst _, ,$$*)) \
 		REVISION_ODB=$(BUILD)/$(1)/rev/results/6_final.odb REVISION_SPEF=$(BUILD)/$(1)/rev/results/6_final.spef \
 		REVISION_SDC=$(REVISION_CONSTRAINTS)/$(1)_$$(firstword $$(subst _, ,$$*)).sdc REVISION_OUT=$(BUILD)/$(1)/rev/timing \
 		RUN_LOG_NAME_STEM=timing_$$* RUN_SCRIPT=$(CURDIR)/flow/scripts/revision_measure.tcl
@@ -110,7 +123,8 @@ $(1)-revision-abstract: $(addprefix $(BUILD)/$(1)/rev/routed/$(1),.lef _slow.lib
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call revision_abstract_rules,$(partition))))
 
-.PRECIOUS: $(foreach level,$(REVISION_LEVELS),$(BUILD)/$(level)/rev/results/6_1_fill.odb $(BUILD)/$(level)/rev/results/6_final.gds)
+.PRECIOUS: $(foreach level,$(REVISION_LEVELS),$(foreach round,rev1 rev,$(BUILD)/$(level)/$(round)/results/6_1_fill.odb) \
+	$(BUILD)/$(level)/rev1/results/6_final.odb $(BUILD)/$(level)/rev/results/6_final.gds)
 
 # The count on the lane's revision against a copy of its base with 2% of its cells moved one site
 revision-count-bad: $(BUILD)/ard_lane/rev/results/6_final.gds

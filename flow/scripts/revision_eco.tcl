@@ -8,6 +8,12 @@ foreach name {ECO_RESULTS_DIR REVISION_SDC REVISION_MEASURE} {
   }
 }
 set eco_dir $::env(ECO_RESULTS_DIR)
+# The first round reads the base; the second reads the first's routed database and its extraction,
+# so that it times every net on its own wire, and counts its edits against the base (REVISION_ORIGIN)
+set round [expr {[info exists ::env(REVISION_ROUND)] ? $::env(REVISION_ROUND) : 1}]
+if { $round ni {1 2} } {
+  utl::error FLW 829 "Revision: REVISION_ROUND is 1 or 2, not $round."
+}
 set base_odb $::env(RESULTS_DIR)/6_final.odb
 set base_spef $::env(RESULTS_DIR)/6_final.spef
 
@@ -25,15 +31,36 @@ set port_slew_target [expr {$slew_limit / 1.6}]
 # before), and on the walk's ECO two port nets in a bundle went from 133 to 155 ps. Every data net
 # over 110 / 1.2 ps is taken.
 set slew_select [expr {$slew_limit / 1.2}]
+# The second round times routed wires, so it takes the nets that are still within 10% of the limit
+if { $round == 2 } {
+  set slew_select [expr {$slew_limit / 1.1}]
+}
 # Hold is fixed to 8 ps, because the router moves wires that the ECO did not touch (on the lane's
 # first trial a register file input lost 4.5 ps that way) and flat timing at the top reads a
 # block's hold 4 to 6 ps worse than the block alone (runs/ard_walk_route.rst).
 set hold_margin 8.0
+# The second round's timing is on routed wires, and its few edits move few wires: 5 ps is kept for
+# the router's pushes, and for the top's reroute of every signal net
+if { $round == 2 } {
+  set hold_margin 5.0
+}
 set setup_floor 20.0
 set edit_share 0.05
 set move_share 0.01
 set hold_buffer BUFx2_ASAP7_75t_R
 set split_buffer BUFx6f_ASAP7_75t_L
+set split_buffer_large BUFx12f_ASAP7_75t_L
+# The library's hold buffers, which the platform's *xp* pattern keeps from the flow's repairs. They
+# drive weakly (about 70 ps of output transition into 3 fF at SS), so each edit that takes one is
+# held to the slew target. Their delays against BUFx2_ASAP7_75t_R, read from the RVT Liberty with a
+# 20 ps input: early at FF into 1.5 fF, late at SS into 3 fF (the slower edge of each). Each entry
+# is cell, width in sites, early ratio, late ratio.
+set delay_cells {
+  {HB1xp67_ASAP7_75t_R 4 1.20 1.53}
+  {HB2xp67_ASAP7_75t_R 5 1.67 1.96}
+  {HB3xp67_ASAP7_75t_R 6 2.13 2.64}
+  {HB4xp67_ASAP7_75t_R 7 2.64 3.37}
+}
 
 # Base database, extraction and the revision's flow SDC
 # The extraction goes in before the SDC, whose port budgets take their reference register from the
@@ -98,6 +125,56 @@ proc level_figures { label } {
   return $cells
 }
 set base_cells [level_figures base]
+
+# The base that the budgets count against: the round's own input in the first round, the level's
+# signed-off database in the second, read into a database of its own
+proc origin_instances { block } {
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if { [is_standard_cell $inst] } {
+      dict set found [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+  }
+  return $found
+}
+if { $round == 2 } {
+  if { ![info exists ::env(REVISION_ORIGIN)] || ![file exists $::env(REVISION_ORIGIN)] } {
+    utl::error FLW 830 "Revision: the second round needs REVISION_ORIGIN, the level's base database."
+  }
+  set origin_db [odb::dbDatabase_create]
+  odb::read_db $origin_db $::env(REVISION_ORIGIN)
+  set origin [origin_instances [[$origin_db getChip] getBlock]]
+} else {
+  set origin [origin_instances $block]
+}
+set origin_cells [dict size $origin]
+proc origin_figures {} {
+  set added 0
+  set resized 0
+  set present [dict create]
+  foreach inst [$::block getInsts] {
+    if { ![is_standard_cell $inst] } {
+      continue
+    }
+    set name [$inst getName]
+    dict set present $name [$inst getLocation]
+    if { ![dict exists $::origin $name] } {
+      incr added
+    } elseif { [lindex [dict get $::origin $name] 0] ne [[$inst getMaster] getName] } {
+      incr resized
+    }
+  }
+  set moved 0
+  dict for {name entry} $::origin {
+    if { ![dict exists $present $name] || [dict get $present $name] ne [lindex $entry 1] } {
+      incr moved
+    }
+  }
+  list $added $resized $moved
+}
+lassign [origin_figures] origin_added origin_resized origin_moved
+utl::info FLW 831 [format "Revision round %d: %d base cells, %d added, %d resized and %d moved before this round." \
+  $round $origin_cells $origin_added $origin_resized $origin_moved]
 
 # Cells before the ECO
 set before [dict create]
@@ -303,6 +380,24 @@ proc weaker_cells { name } {
   lmap entry [lsort -integer -decreasing -index 1 $found] {lindex $entry 0}
 }
 
+# Hold buffers no wider than a buffer, the slowest first: a buffer on an early path takes one of the
+# same or a smaller footprint, which adds no area and gains more delay than a buffer added after it
+proc delay_twins { name } {
+  if { ![string match BUF* $name] } {
+    return {}
+  }
+  set width [[$::db findMaster $name] getWidth]
+  set twins {}
+  foreach entry [lreverse $::delay_cells] {
+    set cell [lindex $entry 0]
+    set master [$::db findMaster $cell]
+    if { $master ne "NULL" && [$master getWidth] <= $width && [llength [get_lib_cells -quiet */$cell]] } {
+      lappend twins $cell
+    }
+  }
+  return $twins
+}
+
 proc lib_cell { name } {
   lindex [get_lib_cells */$name] 0
 }
@@ -319,9 +414,12 @@ proc pin_slew { pin } {
   return $worst
 }
 
+# Sign-off reads the driver's pin too, which can be slower than its load: on the lane's second
+# trial a hold buffer ahead of a register file's ren_in read 121.9 ps at its output and 91.5 ps
+# at the macro's pin
 proc net_slew { net } {
   set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+  foreach pin [get_pins -quiet -of_objects $net] {
     set worst [expr {max($worst, [pin_slew $pin])}]
   }
   foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
@@ -355,10 +453,11 @@ global_route -start_incremental
 # 1. Transition
 # Data nets over the selection at SS, from the worst. A driver goes to the smallest stronger cell of
 # its family and threshold voltage that brings the net under the target without taking its input
-# nets over it. Failing that, a buffer goes half-way to the loads within 80% of the worst slew and
-# takes every load of the net. On the lane's first trial a buffer took only those far loads, and
-# the driver, lighter once routed, brought a register file input 6 ps closer to hold than this
-# session's extraction of the old net could show.
+# nets over it. Failing that, a buffer takes the farther half of the loads, and an input port's net
+# gets a buffer at its pin. A split net keeps its old wire in this session, so the first round
+# cannot time it: on the lane's first trial the lighter driver brought a register file input 6 ps
+# closer to hold than this session could show, and on the top's first revision a split made the
+# paths into the packer's entries 23 ps faster. The second round times them on their new wires.
 set slow_nets {}
 foreach net [get_nets *] {
   set name [get_full_name $net]
@@ -398,7 +497,7 @@ proc fits_in_place { inst master } {
   }
   return 1
 }
-set move_allowance [expr {int($move_share * $base_cells / 2)}]
+set move_allowance [expr {int(($move_share * $origin_cells - $origin_moved) / 2)}]
 set expected_moves 0
 
 set resized_for_slew 0
@@ -470,15 +569,62 @@ foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
   }
   if { !$done } {
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    set worst 0.0
-    foreach pin $loads {
-      set worst [expr {max($worst, [pin_slew $pin])}]
+    set input_port [get_ports -quiet -of_objects $net -filter "direction == input"]
+    if { [llength $driver] == 0 && [llength $input_port] == 1 && [llength $loads] } {
+      # An input port's net has no driver to size: a buffer at the pin takes every load, so that the
+      # budget's driving cell sees a short wire (on the walk's first revision five input buffers
+      # stood 50 to 64 um from their pins)
+      set box [[sta::sta_to_db_port $input_port] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      insert_buffer -buffer_cell [lib_cell $split_buffer] -load_pins $loads -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+        -buffer_name eco_revision_port -net_name eco_revision_port
+      set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]
+      edit $buffer added
+      incr split_count
+      utl::info FLW 832 [format "Revision: %s (%s) at input port %s ahead of its %d loads, %.1f ps." \
+        $buffer $split_buffer $name [llength $loads] $worst_before]
+      continue
     }
-    set far [lmap pin $loads {expr {[pin_slew $pin] >= 0.8 * $worst ? $pin : [continue]}}]
-    if { [llength $far] == 0 || [llength $driver] != 1 } {
+    set output_ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if { [llength $loads] == 0 && [llength $driver] == 1 && [llength $output_ports] == 1 } {
+      # An output port's net whose driver stands away from the pin and no stronger cell serves:
+      # a buffer at the pin takes the port's load, so that the driver sees the wire and one input
+      set bterm [sta::sta_to_db_port $output_ports]
+      set box [$bterm getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+      insert_buffer -buffer_cell [lib_cell $split_buffer] -net $net -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] \
+        -buffer_name eco_revision_port -net_name eco_revision_port
+      set buffer ""
+      foreach iterm [[$bterm getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set buffer [[$iterm getInst] getName]
+        }
+      }
+      if { $buffer eq "" || ![string match eco_revision_port* $buffer] } {
+        utl::error FLW 833 "Revision: no buffer drives output port $name after its insertion."
+      }
+      edit $buffer added
+      incr split_count
+      utl::info FLW 834 [format "Revision: %s (%s) at output port %s, %.1f ps." $buffer $split_buffer $name $worst_before]
+      continue
+    }
+    if { [llength $loads] == 0 || [llength $driver] != 1 } {
       utl::warn FLW 805 [format "Revision: %s at %.1f ps has no stronger driver and no load to split off." $name $worst_before]
       continue
     }
+    # The farther half of the loads goes to a buffer at their centre, and the nearer half stays on
+    # the driver. On the walk's first revision a buffer that took every load of a net was left with
+    # 57 of them at 145 ps. A single load gets a buffer half-way to it.
+    lassign [pin_location $driver] dx dy
+    set by_distance {}
+    foreach pin $loads {
+      lassign [pin_location $pin] px py
+      lappend by_distance [list $pin [expr {abs($px - $dx) + abs($py - $dy)}]]
+    }
+    set by_distance [lsort -real -decreasing -index 1 $by_distance]
+    set far [lmap entry [lrange $by_distance 0 [expr {([llength $by_distance] + 1) / 2 - 1}]] {lindex $entry 0}]
     set x 0.0
     set y 0.0
     foreach pin $far {
@@ -486,10 +632,14 @@ foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
       set x [expr {$x + $px / [llength $far]}]
       set y [expr {$y + $py / [llength $far]}]
     }
-    lassign [pin_location $driver] dx dy
-    set x [expr {($x + $dx) / 2.0 / $dbu}]
-    set y [expr {($y + $dy) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell [lib_cell $split_buffer] -load_pins $loads -location [list $x $y] \
+    if { [llength $far] == 1 } {
+      set x [expr {($x + $dx) / 2.0}]
+      set y [expr {($y + $dy) / 2.0}]
+    }
+    set x [expr {$x / $dbu}]
+    set y [expr {$y / $dbu}]
+    set buffer_cell [expr {[llength $far] > 12 ? $split_buffer_large : $split_buffer}]
+    insert_buffer -buffer_cell [lib_cell $buffer_cell] -load_pins $far -location [list $x $y] \
       -buffer_name eco_revision_split -net_name eco_revision_split
     set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $far 0]] -filter "direction == output"]]]
     edit $buffer added
@@ -498,8 +648,8 @@ foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
     if { $setup < $setup_floor } {
       utl::warn FLW 828 [format "Revision: the split of %s leaves %.1f ps of setup in this session." $name $setup]
     }
-    utl::info FLW 806 [format "Revision: %s (%s) at (%.1f, %.1f) ahead of the %d loads of %s (%d far), %.1f ps." \
-      $buffer $split_buffer $x $y [llength $loads] $name [llength $far] $worst_before]
+    utl::info FLW 806 [format "Revision: %s (%s) at (%.1f, %.1f) takes %d of the %d loads of %s, %.1f ps." \
+      $buffer $buffer_cell $x $y [llength $far] [llength $loads] $name $worst_before]
   }
 }
 utl::info FLW 807 "Revision: $resized_for_slew drivers resized ($expected_moves to be moved) and $split_count nets split for slew."
@@ -640,6 +790,7 @@ utl::info FLW 811 [format "Revision: %s takes %.1f ps early and %.1f ps late (me
 
 set swapped 0
 set buffered 0
+set hold_cells_used [dict create]
 set buffered_endpoints 0
 set short {}
 dict for {endpoint lack} $lacks {
@@ -663,7 +814,7 @@ dict for {endpoint lack} $lacks {
       set master [get_property $cell ref_name]
       set output [get_pins -of_objects $cell -filter "direction == output"]
       set output_net [get_nets -quiet -of_objects $output]
-      foreach twin [concat [slower_twins $master] [weaker_cells $master]] {
+      foreach twin [concat [slower_twins $master] [delay_twins $master] [weaker_cells $master]] {
         set slack [hold_slack $object]
         replace_cell $cell [lib_cell $twin]
         set gain [expr {[hold_slack $object] - $slack}]
@@ -696,24 +847,53 @@ dict for {endpoint lack} $lacks {
     lappend short $endpoint
     continue
   }
-  # One at a time, up to eight, while setup keeps the floor after one more buffer's late delay.
-  # Each is credited with what this session gains at the endpoint, but at least half the median
-  # delay: the new wire has no extraction yet, and on the lane a buffer ahead of an SI pin showed
-  # +3.9 ps here, where the level's own routed hold buffers take 12 ps each at FF.
+  # One at a time, up to eight. Each is the smallest of the library's hold buffers whose early
+  # delay covers what is left, or the largest that setup allows, where setup keeps the floor after
+  # its late delay, and a BUFx2 where none does. Each is credited with what this session gains at
+  # the endpoint, but at least half its estimated delay: the new wire has no extraction yet, and on
+  # the lane a buffer ahead of an SI pin showed +3.9 ps here, where the level's own routed hold
+  # buffers take 12 ps each at FF.
   lassign [pin_location $object] x y
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set loads $object
   set count 0
-  while { $lack > 0 && $count < 8 && [get_property $object slack_max] - $buffer_late >= $setup_floor } {
+  while { $lack > 0 && $count < 8 } {
+    set setup [get_property $object slack_max]
+    set choice ""
+    foreach entry $delay_cells {
+      lassign $entry cell sites early_ratio late_ratio
+      if { $setup - $late_ratio * $buffer_late < $setup_floor } {
+        break
+      }
+      set choice [list $cell $early_ratio]
+      if { $early_ratio * $buffer_early >= $lack } {
+        break
+      }
+    }
+    if { $choice eq "" && $setup - $buffer_late >= $setup_floor } {
+      set choice [list $hold_buffer 1.0]
+    }
+    if { $choice eq "" } {
+      break
+    }
+    lassign $choice cell early_ratio
     set slack [hold_slack $object]
-    insert_buffer -buffer_cell [lib_cell $hold_buffer] -load_pins $loads -location $location \
+    insert_buffer -buffer_cell [lib_cell $cell] -load_pins $loads -location $location \
       -buffer_name eco_hold -net_name eco_hold
     set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
     edit [get_full_name $buffer] added
+    # A hold buffer drives weakly: where its pin's load takes it over the slew target (a macro's
+    # pin of 5 fF), a BUFx2 serves instead
+    if { $cell ne $hold_buffer && [net_slew [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]] > $slew_target } {
+      replace_cell $buffer [lib_cell $hold_buffer]
+      set cell $hold_buffer
+      set early_ratio 1.0
+    }
     set loads [get_pins [get_full_name $buffer]/A]
-    set lack [expr {$lack - max([hold_slack $object] - $slack, 0.5 * $buffer_early)}]
+    set lack [expr {$lack - max([hold_slack $object] - $slack, 0.5 * $early_ratio * $buffer_early)}]
     incr count
     incr buffered
+    dict incr hold_cells_used $cell
   }
   if { $lack > 0 } {
     utl::warn FLW 815 [format "Revision: %s is left %.2f ps short of hold after %d buffers, setup %.1f ps." \
@@ -723,9 +903,9 @@ dict for {endpoint lack} $lacks {
   if { $count } {
     incr buffered_endpoints
   }
-  utl::info FLW 816 [format "Revision: %s from %.2f ps to %.2f ps, %d %s ahead of it." $endpoint $start [hold_slack $object] $count $hold_buffer]
+  utl::info FLW 816 [format "Revision: %s from %.2f ps to %.2f ps, %d hold buffers ahead of it." $endpoint $start [hold_slack $object] $count]
 }
-utl::info FLW 817 "Revision: $swapped slower twins, $buffered hold buffers on $buffered_endpoints endpoints, [llength $short] endpoints left short."
+utl::info FLW 817 "Revision: $swapped slower twins, $buffered hold buffers on $buffered_endpoints endpoints ($hold_cells_used), [llength $short] endpoints left short."
 
 # The timer's worst slack is kept incrementally and went stale over the trial swaps, so it is
 # searched again (on the lane's clock-tree database it read -449.7 ps where no pin was under 0)
@@ -751,11 +931,12 @@ dict for {name kind} $edits {
     incr resized
   }
 }
-set edit_budget [expr {int(floor($edit_share * $base_cells))}]
-utl::info FLW 818 [format "Revision: %d added and %d resized of %d base cells (%.2f%%), budget %d." \
-  $added $resized $base_cells [expr {100.0 * ($added + $resized) / $base_cells}] $edit_budget]
-if { $added + $resized > $edit_budget } {
-  utl::error FLW 819 "Revision: [expr {$added + $resized}] cells added or resized, over the budget of $edit_budget."
+lassign [origin_figures] origin_added origin_resized origin_moved
+set edit_budget [expr {int(floor($edit_share * $origin_cells))}]
+utl::info FLW 818 [format "Revision round %d: %d added and %d resized; against the %d base cells %d added and %d resized (%.2f%%), budget %d." \
+  $round $added $resized $origin_cells $origin_added $origin_resized [expr {100.0 * ($origin_added + $origin_resized) / $origin_cells}] $edit_budget]
+if { $origin_added + $origin_resized > $edit_budget } {
+  utl::error FLW 819 "Revision: [expr {$origin_added + $origin_resized}] cells added or resized, over the budget of $edit_budget."
 }
 
 # Placement of new and resized cells, every other cell locked
@@ -774,16 +955,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Moved cells of the base, a resized one that moved included
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [is_standard_cell $inst] && [lindex [dict get $before $name] 1] ne [$inst getLocation] } {
-    incr moved
-  }
-}
-set move_budget [expr {int(floor($move_share * $base_cells))}]
-utl::info FLW 820 [format "Revision: %d base cells moved (%.2f%%), budget %d." $moved [expr {100.0 * $moved / $base_cells}] $move_budget]
+# Moved cells of the base, a resized or removed one included
+lassign [origin_figures] origin_added origin_resized moved
+set move_budget [expr {int(floor($move_share * $origin_cells))}]
+utl::info FLW 820 [format "Revision: %d base cells moved (%.2f%%), budget %d." $moved [expr {100.0 * $moved / $origin_cells}] $move_budget]
 if { $moved > $move_budget } {
   utl::error FLW 821 "Revision: $moved cells moved, over the budget of $move_budget."
 }
@@ -862,7 +1037,12 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/revision_route_drc.rpt
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route {*}$route_arguments
+# A round that changed no net (its edits all same-footprint twins in place) keeps every wire
+if { $wires > 0 || [dict size $touched] > 0 } {
+  detailed_route {*}$route_arguments
+} else {
+  utl::info FLW 835 "Revision: no net changed, so no wire is routed again."
+}
 if { ![design_is_routed] } {
   utl::error FLW 825 "Revision: the design has unrouted nets."
 }
