@@ -1037,26 +1037,29 @@ set route_arguments [list -output_drc $::env(REPORTS_DIR)/revision_route_drc.rpt
 if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
   lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-# A round that changed no net (its edits all same-footprint twins in place) keeps every wire
-if { $wires > 0 || [dict size $touched] > 0 } {
+# A round that changed no net keeps every wire. The global router's incremental end takes the
+# wires of the nets at a resized cell even where its twin has the same footprint (four nets on the
+# lane's second round), so the database's wires are counted first.
+proc unwired_nets {} {
+  set count 0
+  foreach net [$::block getNets] {
+    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
+         && [$net getWire] eq "NULL" } {
+      incr count
+    }
+  }
+  return $count
+}
+set unwired [unwired_nets]
+if { $wires > 0 || [dict size $touched] > 0 || $unwired > 0 } {
+  utl::info FLW 835 "Revision: $unwired nets without a wire are routed."
   detailed_route {*}$route_arguments
   if { ![design_is_routed] } {
     utl::error FLW 825 "Revision: the design has unrouted nets."
   }
 } else {
-  # design_is_routed reads the router's own state, which a round without routing has not set, so
-  # the database's wires are counted instead
-  set unwired 0
-  foreach net [$block getNets] {
-    if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getITermCount] + [$net getBTermCount] > 1
-         && [$net getWire] eq "NULL" } {
-      incr unwired
-    }
-  }
-  if { $unwired } {
-    utl::error FLW 825 "Revision: $unwired nets have no wire."
-  }
-  utl::info FLW 835 "Revision: no net changed, so no wire is routed again; every net keeps its wire."
+  # design_is_routed reads the router's own state, which a round without routing has not set
+  utl::info FLW 836 "Revision: no net changed, so no wire is routed again; every net keeps its wire."
 }
 if { [detailed_route_num_drvs] > 0 } {
   utl::error FLW 826 "Revision: [detailed_route_num_drvs] routing violations are left."
