@@ -1061,6 +1061,35 @@ if { $wires > 0 || [dict size $touched] > 0 || $unwired > 0 } {
   # design_is_routed reads the router's own state, which a round without routing has not set
   utl::info FLW 836 "Revision: no net changed, so no wire is routed again; every net keeps its wire."
 }
+# The router can end with a violation that its last iterations do not clear: on the top's second
+# round one metal spacing marker between a net's M2 wire and a lane's edge stayed through every
+# iteration. The nets that the report names lose their wires and are routed again, twice at most.
+set retries 0
+while { [detailed_route_num_drvs] > 0 && $retries < 2 } {
+  incr retries
+  set marked [dict create]
+  set stream [open $::env(REPORTS_DIR)/revision_route_drc.rpt]
+  while { [gets $stream line] >= 0 } {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set marked $name 1
+    }
+  }
+  close $stream
+  set cleared 0
+  foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $clock_db_nets $name] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  utl::warn FLW 837 "Revision: [detailed_route_num_drvs] routing violations left; $cleared of the [dict size $marked] nets in the report are routed again (try $retries)."
+  if { $cleared == 0 } {
+    break
+  }
+  file rename -force $::env(REPORTS_DIR)/revision_route_drc.rpt $::env(REPORTS_DIR)/revision_route_drc_$retries.rpt
+  detailed_route {*}$route_arguments
+}
 if { [detailed_route_num_drvs] > 0 } {
   utl::error FLW 826 "Revision: [detailed_route_num_drvs] routing violations are left."
 }
