@@ -914,14 +914,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # 3. Budgets against the base's cells
-set table [open $::env(REPORTS_DIR)/revision_edits.tsv w]
-puts $table "# instance\tedit\tbase master\tmaster"
-dict for {name kind} $edits {
-  set inst [sta::sta_to_db_inst [get_cells $name]]
-  set base_master [expr {[dict exists $before [$inst getName]] ? [lindex [dict get $before [$inst getName]] 0] : "-"}]
-  puts $table "$name\t$kind\t$base_master\t[[$inst getMaster] getName]"
+proc write_edits {} {
+  set table [open $::env(REPORTS_DIR)/revision_edits.tsv w]
+  puts $table "# instance\tedit\tmaster before this round\tmaster"
+  dict for {name kind} $::edits {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set base_master [expr {[dict exists $::before [$inst getName]] ? [lindex [dict get $::before [$inst getName]] 0] : "-"}]
+    puts $table "$name\t$kind\t$base_master\t[[$inst getMaster] getName]"
+  }
+  close $table
 }
-close $table
+write_edits
 set added 0
 set resized 0
 dict for {name kind} $edits {
@@ -1062,8 +1065,11 @@ if { $wires > 0 || [dict size $touched] > 0 || $unwired > 0 } {
   utl::info FLW 836 "Revision: no net changed, so no wire is routed again; every net keeps its wire."
 }
 # The router can end with a violation that its last iterations do not clear: on the top's second
-# round one metal spacing marker between a net's M2 wire and a lane's edge stayed through every
-# iteration. The nets that the report names lose their wires and are routed again, twice at most.
+# round one metal spacing marker between net9108's M2 wire and a lane's edge stayed through every
+# iteration and through a reroute of that net alone, at a pin of a cell that the round had given
+# its RVT twin. So the first retry gives each cell on the nets that the report names its master of
+# before this round, where the round resized it, and routes those nets and the cells' nets again;
+# the second routes the named nets again. An undone twin's hold is then what it was before.
 set retries 0
 while { [detailed_route_num_drvs] > 0 && $retries < 2 } {
   incr retries
@@ -1075,6 +1081,31 @@ while { [detailed_route_num_drvs] > 0 && $retries < 2 } {
     }
   }
   close $stream
+  set undone 0
+  if { $retries == 1 } {
+    foreach name [dict keys $marked] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        if { [dict exists $edits $inst_name] && [dict get $edits $inst_name] eq "resized" && [dict exists $before $inst_name] } {
+          set master [lindex [dict get $before $inst_name] 0]
+          replace_cell [get_cells $inst_name] [lib_cell $master]
+          dict unset edits $inst_name
+          incr undone
+          utl::warn FLW 838 "Revision: $inst_name goes back to $master, at a routing violation on $name."
+          foreach other [$inst getITerms] {
+            if { [$other getNet] ne "NULL" && ![[$other getNet] isSpecial] } {
+              dict set marked [[$other getNet] getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
   set cleared 0
   foreach name [dict keys $marked] {
     set net [$block findNet $name]
@@ -1083,13 +1114,14 @@ while { [detailed_route_num_drvs] > 0 && $retries < 2 } {
       incr cleared
     }
   }
-  utl::warn FLW 837 "Revision: [detailed_route_num_drvs] routing violations left; $cleared of the [dict size $marked] nets in the report are routed again (try $retries)."
+  utl::warn FLW 837 "Revision: [detailed_route_num_drvs] routing violations left; $undone edits undone and $cleared nets routed again (try $retries)."
   if { $cleared == 0 } {
     break
   }
   file rename -force $::env(REPORTS_DIR)/revision_route_drc.rpt $::env(REPORTS_DIR)/revision_route_drc_$retries.rpt
   detailed_route {*}$route_arguments
 }
+write_edits
 if { [detailed_route_num_drvs] > 0 } {
   utl::error FLW 826 "Revision: [detailed_route_num_drvs] routing violations are left."
 }
