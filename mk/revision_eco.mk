@@ -39,6 +39,16 @@ revision_reroute_ard_lane := touched
 revision_reroute_ard_walk := signal
 revision_reroute_koshi_ard := signal
 
+# The top's second round routes again only what it touched: its first round routes every signal
+# net clean, and a second full route left one M2 spacing marker beside u_lane3 through three tries
+# (runs/revision.rst)
+revision_reroute_ard_lane_1 := $(revision_reroute_ard_lane)
+revision_reroute_ard_lane_2 := $(revision_reroute_ard_lane)
+revision_reroute_ard_walk_1 := $(revision_reroute_ard_walk)
+revision_reroute_ard_walk_2 := $(revision_reroute_ard_walk)
+revision_reroute_koshi_ard_1 := $(revision_reroute_koshi_ard)
+revision_reroute_koshi_ard_2 := touched
+
 revision_orfs = $(call orfs,$(1),/$(if $(2),$(2),rev)) NUM_CORES=$(revision_cores_$(1)) $(revision_flow_$(1))
 
 .PHONY: $(foreach level,$(REVISION_LEVELS),$(level)-revision $(level)-revision-timing $(level)-revision-count)
@@ -66,7 +76,7 @@ $(BUILD)/$(1)/$(2)/results/6_1_fill.odb: $(3)/6_final.odb $(BUILD)/$(1)/rev/base
 	$$(call revision_orfs,$(1),$(2)) run RESULTS_DIR=$(3) ECO_RESULTS_DIR=$(BUILD)/$(1)/$(2)/results \
 		REVISION_SDC=$(REVISION_CONSTRAINTS)/$(1)_flow.sdc REVISION_MEASURE=$(BUILD)/$(1)/$(2)/measure REVISION_ROUND=$(4) \
 		REVISION_ORIGIN=$(BUILD)/$(1)/rev/base/6_final.odb \
-		REVISION_REROUTE=$(revision_reroute_$(1)) RUN_LOG_NAME_STEM=revision_eco RUN_SCRIPT=$(CURDIR)/flow/scripts/revision_eco.tcl
+		REVISION_REROUTE=$(revision_reroute_$(1)_$(4)) RUN_LOG_NAME_STEM=revision_eco RUN_SCRIPT=$(CURDIR)/flow/scripts/revision_eco.tcl
 	test -f $$@
 	cp $(BUILD)/$(1)/$(2)/results/6_1_fill.sdc $(BUILD)/$(1)/$(2)/results/5_route.sdc
 

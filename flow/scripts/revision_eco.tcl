@@ -1123,6 +1123,8 @@ while { [detailed_route_num_drvs] > 0 && $retries < 2 } {
 }
 write_edits
 if { [detailed_route_num_drvs] > 0 } {
+  # Kept for a look at the violations; the flow's steps read only 6_1_fill.odb
+  write_db $eco_dir/6_1_fill_unclean.odb
   utl::error FLW 826 "Revision: [detailed_route_num_drvs] routing violations are left."
 }
 
