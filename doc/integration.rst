@@ -51,7 +51,7 @@ The constraints of each mode and corner are written by ``write_sdc`` from an ope
 Figures of the views
 ^^^^^^^^^^^^^^^^^^^^
 
-The base views come from the databases of one ``make signoff`` run from a clean checkout at c36b094, in which every level passed sign-off (runs/make_signoff.rst, "Clean run"). The revision's come from its first run on those databases (runs/revision.rst).
+The base views come from the databases of one ``make signoff`` run from a clean checkout at c36b094, in which the lane and the walk passed sign-off and the top passed on a second sign-off run of its database, after the crossing entries of 8ac57d5 (runs/make_signoff.rst, "Clean run"). The revision's come from its second attempt on those databases (runs/revision.rst, "Second attempt: two rounds").
 
 .. list-table::
    :header-rows: 1
@@ -77,13 +77,13 @@ The base views come from the databases of one ``make signoff`` run from a clean 
      - 0.32% of 0.7 V
      - 1.77% of 0.7 V
    * - setup slack at SS, revision
-     - +29.8 ps
-     - +160.0 ps
-     - see runs/revision.rst
+     - +23.5 ps
+     - +163.8 ps
+     - +11.3 ps (first attempt; the second has no routed database)
    * - hold slack at FF, revision (10 ps uncertainty)
-     - +3.83 ps
+     - +5.36 ps
      - +5.31 ps
-     - see runs/revision.rst
+     - -13.37 ps (first attempt)
 
 Outline and pins
 ----------------
@@ -222,7 +222,7 @@ The block has one supply, ``VDD`` and ``VSS``, with no switched domain. Its supp
 
 The IR analysis feeds the block at its bumps, so the chip's bumps must stand where it assumed them. Each bump is a 16 um pad over one pair of M9 straps, joined to its own rail's strap only. The bump columns are at x = 26.3, 76.3 and 126.3 um, with VDD at y = 13 + 50k um (21 bumps) and VSS at y = 38 + 50k um (18 bumps), so that each rail has a bump every 50 um in both directions. The analysis draws each bump's current at five points, 3 um apart, along its rail's strap, which are listed in signoff/koshi_ard.bumps.toml (scripts/bump_points.py).
 
-The specification allows 3% of static IR drop a rail. Since the drops of the levels add, it is shared out: 2% for the top, from the bumps to the partitions' supply pins, and 1% inside each partition, from its pins to its cells (Plan of koshi-ard, "Power grid"). Sign-off reads each level's drop against the 0.7 V typical supply, with the memories at their stated power and the cells' activity from the top bench's workload. The recorded figures are in the table under "Figures of the release".
+The specification allows 3% of static IR drop a rail. Since the drops of the levels add, it is shared out: 2% for the top, from the bumps to the partitions' supply pins, and 1% inside each partition, from its pins to its cells (Plan of koshi-ard, "Power grid"). Sign-off reads each level's drop against the 0.7 V typical supply, with the memories at their stated power and the cells' activity from the top bench's workload. The recorded figures are in the table under "Figures of the views".
 
 Revisions
 ---------
@@ -251,9 +251,9 @@ Both revisions keep 33 ps of setup uncertainty and 110 ps on clock nets. The rev
 Open items
 ----------
 
-- The base revision is signed off. The hold and transition revision is not: its walk leaves 216 data pins over 110 ps (runs/revision.rst), and release 1.0 has not been made.
+- The base revision is signed off. The hold and transition revision is not: its lane passes sign-off, its walk leaves its frozen clock root and three data pins over 110 ps, and its top's second attempt has no routed database; its top's views are those of the first attempt, which misses hold (runs/revision.rst). Release 1.0 has not been made.
 - Two clock nets exceed the 110 ps clock transition: the walk's ``clk_core`` port net and a trunk of the top's tree at SS. Sign-off holds them to the 150 ps data limit in the base, because the timer does not take their pins for clock pins.
 - The walk's port buffers stand up to 64 um from their pins. A placement step that puts them at their pins was tried and is not in the flow yet.
 - The memories are the kit's fakeram and fakeregfile macros. Their Liberty is typical only and carries a 10% derate in every timing, so figures that rest on them are estimates. The kit gives them no layout, so their cells in the GDS are empty.
-- ``make handoff`` has run on a base lane only. The views of the walk, the top and the revision have not been written or read yet.
+- ``make handoff-koshi_ard`` (with the two partitions) and ``make handoff-ard_lane_rev handoff-ard_walk_rev`` have written every view of the base levels and of the revised partitions, from the clean run's databases and the revision's second attempt, in a working copy at add5f05 with the revision's scripts of 12354af; sources.tsv there says "with local changes". The top's revised views have not been written, and no view has yet been read by a tool other than the one that wrote it.
 - The chain order file and a scan description for the pattern tools are not among the hand-off views.

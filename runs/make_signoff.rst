@@ -259,6 +259,61 @@ The hold step found that flop 128.7 ps early against clk_core's port registers a
 
 The clean run's top, built from the same RTL and partitions, did not reproduce run K's routed database, so the scan_out path of run K was not met again. The functional SDC now times only hold at ``scan_out`` (Design review, C6).
 
+Second clean run, at add5f05
+----------------------------
+
+A second ``make signoff`` ran in a fresh clone at add5f05 with an empty build folder, from 04:40 UTC on 2026-12-24, to give the top a first sign-off with the ``scan_in`` crossing entries of 8ac57d5. Its schedule now includes the revision beside the base (the one-round ECO of that commit). The revision's second attempt (runs/revision.rst) ran beside it in another clone, so the machine carried 20 to 32 threads on 15 cores.
+
+.. list-table:: Phases (build/stage_times.txt of the run, minutes from its start)
+   :header-rows: 1
+
+   * - phase
+     - start
+     - end
+     - status
+   * - syntheses, side by side
+     - 0.0
+     - 1.0
+     - ok
+   * - ard_lane placement, tree to GDS, abstract
+     - 0.9
+     - 26.5
+     - ok
+   * - ard_lane sign-off
+     - 26.5
+     - 45.8
+     - SIGNOFF PASS
+   * - ard_lane revision and its sign-off
+     - 26.5
+     - 63.0
+     - SIGNOFF PASS
+   * - ard_walk placement, tree to GDS, ECO, abstract
+     - 1.0
+     - 74.7
+     - ok
+   * - ard_walk sign-off
+     - 74.7
+     - 113.8
+     - SIGNOFF PASS
+   * - ard_walk revision and its sign-off
+     - 74.7
+     - 151.0
+     - SIGNOFF OPEN (the first attempt's 216 pins, listed in signoff/pending then)
+   * - koshi_ard placement
+     - 74.7
+     - 80.8
+     - ok
+   * - koshi_ard tree to GDS
+     - 80.8
+     - 135.0
+     - failed: detailed routing killed
+   * - own checks
+     - 151.0
+     - 154.6
+     - failed, for want of the top's database
+
+The lane and the walk came out with DEF files identical to those of the first clean run (``cmp``), and sign-off passed both again with the same figures. The top's detailed routing was killed at 06:50 by the kernel's out-of-memory killer (``Killed process ... (openroad.bin) anon-rss:16346700kB``), while the revision's top ECO in the other clone held 17.8 GB and two sign-offs ran: the 47 GB machine cannot hold two of the top's detailed routes and sign-offs at once. The run was not resumed, so the top has still had no ``make signoff`` whose first sign-off passes. The next such run is to have the machine to itself.
+
 Open
 ----
 

@@ -3,7 +3,9 @@ Hold and transition revision
 
 The long-life SKU takes a revision of every level with 10 ps of hold uncertainty in every mode at SS and FF (the base has 5 ps) and a 110 ps transition limit on data nets (the base has 150 ps). The revision is a scripted ECO, flow/scripts/revision_eco.tcl, on each level's signed-off base database, run by mk/revision_eco.mk in build/LEVEL/rev. Its constraints are the base SDCs with exactly those two figures changed (eco/revision_constraints.patch, ``make revision-constraints``), and each level's revision has its own sign-off configuration (signoff/LEVEL_rev.toml) with a ``[frozen]`` table on the base database and goals of at most 5% of the base's cells added or resized and 1% moved.
 
-The ECO works in this order. The clock network is found by query and marked dont_touch. Data nets over 110 / 1.2 ps at SS get the smallest stronger cell of their family and threshold that brings them under 110 / 1.3 ps on their old wire (110 / 1.6 ps at an output port), or a buffer half-way to their far loads. Hold endpoints under 8 ps, in the flow's own session and in four measure sessions (each mode's revision SDC at SS and FF, one corner a session), first get slower or smaller twins on their early path where setup keeps 20 ps, and then BUFx2 hold buffers at the pin. The touched nets are routed again (at the top every signal net, as in its base ECO), and the flow's final report and GDS follow.
+The ECO runs in two rounds since 99fa481. The first reads the base database with its extraction; the second reads the first's routed database with the flow's extraction of it, so that it times every edited net on its own wire, and counts its edits against the base. In each round the clock network is found by query and marked dont_touch. Data nets over the selection at SS (110 / 1.2 ps in the first round, 110 / 1.1 ps in the second, counting the driver's pin as sign-off does) get the smallest stronger cell of their family and threshold that brings them under 110 / 1.3 ps on their old wire (110 / 1.6 ps at an output port). Failing that, a buffer takes the farther half of the net's loads, and a net that an input or output port drives or ends in gets a buffer at the pin. Hold endpoints under the margin (8 ps in the first round, 5 ps in the second), in the flow's own session and in four measure sessions (each mode's revision SDC at SS and FF, one corner a session), first get slower or smaller twins on their early path where setup keeps 20 ps, a buffer on that path taking one of the library's hold buffers (HB1xp67 to HB4xp67) of no greater width, and then new hold buffers at the pin, the smallest HB cell whose delay covers what is left, or a BUFx2 where an HB cell would break the slew target. The nets that changed are routed again (at the walk and the top every signal net), and the flow's final report follows each round, with the GDS after the second. A round whose edits left every wire in place routes nothing.
+
+The first run below used the earlier ECO: one round, a split buffer that took every load of its net, no buffer at the ports, BUFx2 as the only hold buffer, and the walk routing again only the nets that it touched.
 
 First run
 ---------
@@ -122,9 +124,141 @@ With ``REVISION=rev``, on the revised databases of the first run:
    * - edits against the base (``scripts/revision_count.sh``)
      - REVISION COUNT PASS at every level, no clock-tree cell, clock net or macro changed
 
+Second attempt: two rounds
+--------------------------
+
+The second attempt ran the two-round ECO (99fa481 and the fixes after it, to 12354af) on the same base databases, in the clone that held the first run, with the first run's results set aside. A fresh ``make signoff`` at add5f05 ran beside it (runs/make_signoff.rst), so the machine carried 20 to 30 threads on 15 cores, and the wall times below are about twice an unloaded machine's.
+
+.. list-table:: Edits of each round (the ECO's log, flow/scripts/revision_eco.tcl)
+   :header-rows: 1
+
+   * - level, round
+     - data nets selected
+     - drivers resized
+     - nets split (of them at a port)
+     - hold endpoints
+     - twins (of them a buffer to HB2xp67 or HB1xp67)
+     - new hold buffers
+     - nets routed again
+   * - ard_lane, 1
+     - 167 over 91.7 ps
+     - 77
+     - 97 (0)
+     - 104 under 8 ps
+     - 101 (73)
+     - 14 (13 HB1xp67, 1 BUFx2)
+     - 518 touched
+   * - ard_lane, 2
+     - 0 over 100 ps
+     - 0
+     - 0
+     - 1 under 5 ps
+     - 2 (0)
+     - 0
+     - the 4 nets of the two twins
+   * - ard_walk, 1
+     - 1,076 over 91.7 ps
+     - 543
+     - 533 (8 input and 8 output ports)
+     - 192 under 8 ps
+     - 101 (87)
+     - 100 HB1xp67
+     - every signal net
+   * - ard_walk, 2
+     - 109 over 100 ps
+     - 30
+     - 79 (0)
+     - 0 under 5 ps
+     - 0
+     - 0
+     - every signal net
+
+Trials before the results below, each fixed before the next:
+
+- The walk's first round with only the touched nets routed again stopped on ``DRT-1231`` (no access point at ``u_crossbar.group_select[1][9]$_SDFF_PN0_/D``), so the walk now routes every signal net again, as the top does.
+- The lane's first trial of both rounds ended ``SIGNOFF FAIL``, electrical only, on one pin: a new HB1xp67 ahead of a register file's ``ren_in`` (5 fF) read 121.9 ps at its own output, where the macro's pin read 91.5 ps. The ECO's slew query read loads only; it now reads the driver's pin too, and a hold buffer that would break the target becomes a BUFx2. That trial's other figures: setup +24.18 ps at SS, hold +5.66 ps at FF, 2.67% edited, 0.36% moved.
+- The lane's second round changed no net, and the router's own routed test then failed it, since the router had not run. A round now routes whenever a net has lost its wire: the global router's incremental end takes the wires of the nets at a resized cell even where the twin has the same footprint (four nets here).
+- The top's second round ended with one M2 spacing violation between an untouched net (``net9108``) and the edge of ``u_lane3``, which every iteration of the router left. The nets that the router's report names now lose their wires and are routed again, twice at most.
+
+.. list-table:: Sign-off of the second attempt (figures from each run's report.json)
+   :header-rows: 1
+
+   * - figure
+     - ard_lane
+     - ard_walk
+   * - verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF OPEN, 27 passed; electrical open (signoff/pending)
+   * - setup WNS, func SS / TT / FF (ps)
+     - +23.54 / +346.33 / +396.27
+     - +163.83 / +331.33 / +379.91
+   * - setup WNS, shift SS (ps)
+     - +4,376.50
+     - +4,072.36
+   * - hold WNS at SS / TT / FF, both modes (ps, 10 ps uncertainty)
+     - +28.14 / +15.91 / +5.36
+     - +15.22 / +14.46 / +5.31
+   * - worst slew at SS
+     - 97.5 ps (``eco_revision_split3590/A``), none over 110 ps
+     - 6 pins over 110 ps: the clock root, ``clkbuf_0_clk_core/A`` 129.7 ps, ``delaybuf_0_clk_core/A`` 124.6 ps and the port ``clk_core`` 123.5 ps, and three data pins, ``_40646_/B`` 117.0 ps, ``eco_revision_split15983/A`` 116.5 ps and ``_39842_/Y`` 116.0 ps (the flow's report)
+   * - cells added / resized / moved against the base
+     - 111 / 180 / 41: 2.73% edited, 0.38% moved
+     - 712 / 667 / 207: 4.21% edited, 0.63% moved
+   * - cells, cell area, SLVT, hold buffers
+     - 10,774, 1,311.0 um2, 15.8%, 3.37%
+     - 33,505, 4,237.8 um2, 15.5%, 2.54%
+   * - static IR drop
+     - 0.51%
+     - 0.34%
+   * - wall time, both rounds with reports / sign-off (minutes, loaded machine)
+     - 22.5 (round 1 about 14, round 2 8.5) / 9.1
+     - 70.5 / 24.1
+
+The lane's revision passes every check, as in the first run, now with more hold margin at FF (+5.36 ps against +3.83 ps) and a smaller hold-buffer share (3.37% against 3.63%), for 11 ps of setup at SS (+23.54 ps against +29.83 ps): the 73 buffers on early paths that became HB2xp67 are slower at SS too.
+
+The walk's data transition went from 216 pins over 110 ps to three, and the rest of its sign-off passes. The three data pins are nets that the second round split or that its reroute of every signal net moved. ``eco_revision_split15983`` took one of the two loads of a net at 102.1 ps whose driver could not be sized, and its input still read 116.5 ps once routed: a split half-way along a weak driver's wire is not enough, and a buffer beside the driver would be. The clock root stays over 110 ps: the port net carries 10.7 fF of wire from the pin to the root buffers, driven by the budget's BUFx2, and the revision freezes the tree, so only the base can mend it (clock_net_slew). This is the second attempt at the walk's transition target.
+
+The top's second attempt
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The top's first round read the partitions' revised views and ran clean to the flow's final report in 34 minutes: 333 drivers resized (150 to be moved), 250 nets split, 529 hold endpoints under 8 ps, 430 twins (315 of them a buffer on an early path that became HB2xp67), 236 new HB1xp67 on 233 endpoints, 1,219 cells edited (3.66%) and 222 moved (0.67%), with every signal net routed again. Its hold buffers then took 7.98% of the cell area, against 8.45% after the first attempt's one round. Timed with the revision SDCs on the flow's extraction (the measure sessions of the second round, build/koshi_ard/rev/measure):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, after the top's first round
+     - func SS
+     - func FF
+     - shift FF
+   * - setup WNS
+     - +9.75 ps
+     - +240.70 ps
+     -
+   * - hold WNS (10 ps uncertainty)
+     - +20.66 ps
+     - -8.60 ps, 16 endpoints, into the packer's buffer entries
+     - -8.60 ps
+   * - data pins over 110 ps
+     - 22, worst 132.3 ps at a split buffer's input
+     - 5
+     -
+
+The second round found 172 hold endpoints under 5 ps and 43 data nets over 100 ps, and put in 111 twins, 78 HB1xp67, 18 resized drivers and 25 splits (4.26% edited and 0.69% moved in all). It did not reach a routed database. Three tries ended with one routing violation each, all at the same place beside the east edge of ``u_lane3``, where the lanes' output pins stand:
+
+- every signal net routed again: a metal spacing marker on M2 between ``net9108`` and ``u_lane3``, left by the router's last iterations, by a reroute of ``net9108`` alone and by a reroute after the one edit on that net (``_43606_``, made RVT) was undone (0abd2db);
+- only the touched nets routed again (12354af): a short on M3 between ``net9108`` and the lane's output ``lane_feat_data[237]``, at x = 65.52 um, through the same two retries.
+
+Within 4 um of the marker the round changed one cell, ``place9073``, from BUFx5 LVT to its RVT twin in place; the global router's incremental end then takes the wires of its nets. The cause is not yet found, and the unclean database is kept in the build folder (6_1_fill_unclean.odb) for that. So the top's revision has no second sign-off run, and the first attempt's sign-off stands for it in signoff/pending. This is the third attempt at the top's revised hold and the second at its transition and hold-buffer figures, and none of the three is met by a signed-off database.
+
+Own checks on the second attempt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+On the lane's and the walk's revised databases: SCAN SHIFT PASS (2 and 4 chains), MEASURE PASS (SLVT 15.8% and 15.5%, hold buffers 3.37% and 2.54%) and REVISION COUNT PASS (291 and 1,379 cells added or resized, 41 and 207 moved, no clock cell, clock net or frozen object changed). The top's own checks and flat timing did not run, for want of its database. ``make handoff-ard_lane_rev handoff-ard_walk_rev`` wrote every view of the two revised partitions; their LEF files are identical to the base's.
+
 Open
 ----
 
-- The walk's and the top's transition misses and the top's hold miss stand in signoff/pending as the revision's first results. The next attempts are an ECO round on the routed revision, which times the edited nets on their new wires, a split that shares a net's loads out instead of taking them all, and a buffer at each far input pin of the walk.
-- The top's hold buffers already take 7.79% of its cell area in the base. The revision cannot stay under 8% with hold buffers alone, so the base's share is to be cut at its cause, the skew between the top's clock branches.
-- ``make signoff`` now builds the revision beside the base, but has not yet run end to end that way. Its sign-offs of the revision record into runs/signoff.csv.
+- The top's second round stops on one routing violation beside ``u_lane3`` (above). Next: find what the round changes there, with the kept database.
+- The walk's three data pins over 110 ps call for a third round, or a split buffer beside a weak driver instead of half-way along its wire.
+- The walk's clock root (clock_net_slew) and the top's hold-buffer share are the base's: the revision freezes the tree, and the base's 7.79% leaves it 0.21 points. Both are to be mended in the base: a root buffer at the walk's clock pin, and the top's hold repair with the library's hold buffers (HB1xp67 to HB4xp67 give 1.2 to 2.6 times a BUFx2's delay at 0.8 to 1.4 times its area).
+- ``make signoff`` runs both rounds beside the base, but has not yet run end to end that way.

@@ -365,3 +365,48 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - not run
      - not measured
      - revision.rst
+   * - ard_walk revision 2
+     - two-round ECO, first round with the touched nets only routed again: stopped on DRT-1231 at a flop's D pin
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - stopped
+     - not measured
+     - revision.rst
+   * - ard_lane revision 2
+     - two-round ECO: SIGNOFF FAIL, electrical only (one HB1xp67 output at 121.9 ps ahead of a register file pin)
+     - +24.2
+     - 0
+     - +5.66 (10 ps uncertainty)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 1,310.8
+     - revision.rst
+   * - ard_lane revision 3
+     - two-round ECO with the driver's pin in the slew query: 291 cells edited (2.73%), 41 moved (0.38%); SIGNOFF PASS; hold buffers 3.37%
+     - +23.5
+     - 0
+     - +5.36 (10 ps uncertainty)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 1,311.0
+     - revision.rst
+   * - ard_walk revision 3
+     - two-round ECO, every signal net routed again in each round: 1,379 cells edited (4.21%), 207 moved (0.63%); SIGNOFF OPEN, electrical (the frozen clock root and three data pins over 110 ps); hold buffers 2.54%
+     - +163.8
+     - 0
+     - +5.31 (10 ps uncertainty)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 4,237.8
+     - revision.rst
+   * - koshi_ard revision 3
+     - two-round ECO on the revised partitions: first round routed clean (1,219 cells edited, 3.66%; 222 moved, 0.67%; hold buffers 7.98%); second round stopped on one routing violation beside u_lane3 in each of three tries
+     - +9.75 (flow, after round 1)
+     - 0
+     - -8.60 (flow, FF, after round 1)
+     - 0
+     - 1 (router, round 2)
+     - not measured
+     - revision.rst

@@ -13,20 +13,20 @@ ard_lane,synth_cells,9834
 ard_lane,timed_endpoints,5462
 ard_lane,wire_length_um,50015.6
 ard_lane_rev,bench_lane_excess_cycles,0
-ard_lane_rev,cell_area_um2,1313.72
+ard_lane_rev,cell_area_um2,1311.03
 ard_lane_rev,core_area_um2,3671.1
 ard_lane_rev,die_area_um2,3803.19
-ard_lane_rev,edited_cells_pct,2.86974
+ard_lane_rev,edited_cells_pct,2.72906
 ard_lane_rev,excepted_endpoints,0
 ard_lane_rev,exceptions,2
-ard_lane_rev,hold_slack_ns,0.003835
-ard_lane_rev,moved_cells_pct,0.393885
+ard_lane_rev,hold_slack_ns,0.005361
+ard_lane_rev,moved_cells_pct,0.384507
 ard_lane_rev,period_ns,1.111
-ard_lane_rev,power_mw,23.7531
-ard_lane_rev,setup_slack_ns,0.02983
+ard_lane_rev,power_mw,23.7475
+ard_lane_rev,setup_slack_ns,0.023543
 ard_lane_rev,synth_cells,9834
 ard_lane_rev,timed_endpoints,5462
-ard_lane_rev,wire_length_um,50144.3
+ard_lane_rev,wire_length_um,50302.2
 ard_walk,bench_walk_gap_cycles,0
 ard_walk,bench_walk_latency_cycles,8
 ard_walk,cell_area_um2,4111.95
@@ -43,20 +43,20 @@ ard_walk,timed_endpoints,19225
 ard_walk,wire_length_um,218587
 ard_walk_rev,bench_walk_gap_cycles,0
 ard_walk_rev,bench_walk_latency_cycles,8
-ard_walk_rev,cell_area_um2,4220.01
+ard_walk_rev,cell_area_um2,4237.84
 ard_walk_rev,core_area_um2,14783.9
 ard_walk_rev,die_area_um2,15139.3
-ard_walk_rev,edited_cells_pct,3.84533
+ard_walk_rev,edited_cells_pct,4.20517
 ard_walk_rev,excepted_endpoints,0
 ard_walk_rev,exceptions,2
-ard_walk_rev,hold_slack_ns,0.00531
-ard_walk_rev,moved_cells_pct,0.551947
+ard_walk_rev,hold_slack_ns,0.005308
+ard_walk_rev,moved_cells_pct,0.631232
 ard_walk_rev,period_ns,1.111
-ard_walk_rev,power_mw,29.571
-ard_walk_rev,setup_slack_ns,0.159967
+ard_walk_rev,power_mw,29.6056
+ard_walk_rev,setup_slack_ns,0.163829
 ard_walk_rev,synth_cells,31103
 ard_walk_rev,timed_endpoints,19225
-ard_walk_rev,wire_length_um,221693
+ard_walk_rev,wire_length_um,221031
 koshi_ard,bench_above_bound_bases_per_cycle,0.7164
 koshi_ard,bench_above_bound_cycles,55123
 koshi_ard,bench_cycles,10357

@@ -6,21 +6,21 @@ koshi-ard is the aligned-read decoder of a genomic storage card controller. Comp
 
 The base revision (standard SKU) has SIGNOFF PASS at every level on the databases of one clean run. One `make signoff` from a clean checkout at c36b094 built every level from an empty folder, gave SIGNOFF PASS at the lane and the walk, and flat timing, the scan shift simulation, the four-state simulation and the level measures all passed on it (runs/make_signoff.rst). The top's sign-off in that run failed only its crossings check, which asked for an entry for `scan_in`. With that entry (8ac57d5), a second sign-off run of the same top database ended SIGNOFF PASS. A `make signoff` that passes without that second run has not been made yet.
 
-The hold and transition revision (long-life SKU) has run once, on the databases of that run (runs/revision.rst). Its lane passes sign-off. Its walk meets timing but leaves 216 data pins over 110 ps, and its top misses hold by 13.4 ps at FF on 113 endpoints, leaves 17 data pins over 110 ps and goes over the 8% hold-buffer bar (8.45%). The revision is not signed off, and release 1.0 has not been made.
+The hold and transition revision (long-life SKU) is a scripted ECO in two rounds on those databases (runs/revision.rst). On its second attempt (scripts of 12354af), its lane passes sign-off; its walk meets timing and every check but electrical, where its frozen clock root (up to 129.7 ps) and three data pins (up to 117.0 ps) stay over 110 ps; its top's second round stopped on one routing violation beside a lane in each of three tries, so the top's revision figures are still those of the first attempt, which misses hold by 13.4 ps at FF and goes over the 8% hold-buffer bar. The revision is not signed off, and release 1.0 has not been made. A second `make signoff` from a clean checkout, at add5f05, passed the lane and the walk again with identical layouts, but the kernel killed its top's detailed routing for want of memory while the revision ran beside it (runs/make_signoff.rst).
 
 ## Targets and results
 
-Base figures come from the clean run at c36b094 (runs/make_signoff.rst, runs/signoff.csv), revision figures from its first run at 1b847ac and 2f014c5 (runs/revision.rst). Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
+Base figures come from the clean run at c36b094 (runs/make_signoff.rst, runs/signoff.csv), revision figures of the lane and the walk from the second attempt (scripts at 12354af), of the top from the first attempt at 2f014c5 (runs/revision.rst). Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
 
-| target | specification | base (c36b094) | revision (first run) |
+| target | specification | base (c36b094) | revision (lane, walk: second attempt; top: first) |
 |---|---|---|---|
-| setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +13.7 ps | lane +29.8, walk +160.0, top +11.3 ps |
-| hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +1.38 ps (FF) | lane +3.83, walk +5.31, top -13.37 ps on 113 endpoints (FF) |
-| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); two clock nets over 110 ps are held to the data limit (signoff/pending) | lane met (worst 99.0 ps); walk 216 pins over, worst 145.4 ps; top 17 pins over, worst 140.6 ps |
-| static IR drop | 3% a rail: 2% top, 1% each partition | lane 0.51%, walk 0.32%, top 1.77% | lane 0.51%, walk 0.32%, top 1.77% |
-| revision edits | at most 5% of cells added or resized, 1% moved, clock tree frozen | | lane 2.87% / 0.39%, walk 3.85% / 0.55%, top 3.77% / 0.72%; clock trees unchanged |
+| setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +13.7 ps | lane +23.5, walk +163.8, top +11.3 ps |
+| hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +1.38 ps (FF) | lane +5.36, walk +5.31, top -13.37 ps on 113 endpoints (FF) |
+| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); two clock nets over 110 ps are held to the data limit (signoff/pending) | lane met (worst 97.5 ps); walk 6 pins over, the frozen clock root up to 129.7 ps and three data pins up to 117.0 ps; top 17 pins over, worst 140.6 ps |
+| static IR drop | 3% a rail: 2% top, 1% each partition | lane 0.51%, walk 0.32%, top 1.77% | lane 0.51%, walk 0.34%, top 1.77% |
+| revision edits | at most 5% of cells added or resized, 1% moved, clock tree frozen | | lane 2.73% / 0.38%, walk 4.21% / 0.63%, top 3.77% / 0.72%; clock trees unchanged |
 | SLVT share | at most 35% of cells | lane 16.0%, walk 15.8%, top 8.8% | lane 15.8%, walk 15.5%, top 8.4% |
-| hold buffers | under 8% of cell area | lane 3.35%, walk 2.47%, top 7.79% | lane 3.63%, walk 2.73%, top 8.45% (over the bar) |
+| hold buffers | under 8% of cell area | lane 3.35%, walk 2.47%, top 7.79% | lane 3.37%, walk 2.54%, top 8.45% (over the bar; 7.98% after the second attempt's first round) |
 | flat timing | no negative slack across the hierarchy | FLAT PASS: setup +13.7 ps at SS, hold +1.4 ps at FF | FLAT FAIL: setup +11.3 ps at SS, hold -13.4 ps at FF on the top's 113 packer endpoints that sign-off finds, none elsewhere |
 | scan | every chain shifts, at most 2,000 flops a chain | 12 chains of 1,061 to 1,062 flops shift at the top, and every partition chain | every chain shifts at every level |
 | four-state reset | no control output unknown after reset | pass, known from cycle 12 | same RTL |
@@ -28,16 +28,17 @@ Base figures come from the clean run at c36b094 (runs/make_signoff.rst, runs/sig
 | walk latency and rate | first beat within 11 cycles; no gap at four edits a beat | 8 cycles, 0 gap cycles | same RTL |
 | coverage | 90% of lines and branches | lane 99.2 / 98.4%, walk 99.5 / 99.3%, top 99.7 / 99.2% | same RTL |
 | mutants | 26 of 30, and 14 of 20 in control | lane 90% / 95%, walk 90% / 85%, top 86.7% / 80% | same RTL |
-| cells (estimate) | lane 22,000, walk 20,000, top 10,000, corrected in the plan's "Trial synthesis" | placed: lane 10,663, walk 32,793, top 33,335 | lane 10,820, walk 33,495, top 34,106 |
+| cells (estimate) | lane 22,000, walk 20,000, top 10,000, corrected in the plan's "Trial synthesis" | placed: lane 10,663, walk 32,793, top 33,335 | lane 10,774, walk 33,505, top 34,106 |
 
 ## Open
 
-- The walk's revision misses the 110 ps data transition on 216 pins: an ECO split that carries 57 loads, five input ports whose buffers stand 50 to 64 um from their pins, and the frozen clock root (runs/revision.rst, signoff/pending).
-- The top's revision misses hold at FF and TT (worst -13.37 ps, into the packer's buffer entries, whose paths the slew edits made faster unseen by the hold step), leaves 17 data pins over 110 ps and takes its hold buffers to 8.45% of cell area. The base's 7.79% leaves the revision little room, so the base's hold buffers are to be cut at their cause, the skew between the top's clock branches (runs/revision.rst, signoff/pending).
+- A `make signoff` whose top passes its first sign-off: the second clean run lost its top to the out-of-memory killer; the next is to have the machine to itself.
+- The top's revision: its second round stops on one routing violation beside `u_lane3` (kept as 6_1_fill_unclean.odb for a look), so its hold (-13.37 ps at FF on the first attempt), transition and hold-buffer share (8.45%, 7.98% after the first round) are not met on a signed-off database.
+- The walk's revision: three data pins over 110 ps (a third round, or a split buffer beside a weak driver), and its clock root.
 - Two clock nets exceed 110 ps, the walk's `clk_core` port net and a trunk of the top, which sign-off holds to the data limit in the base. The revision freezes the tree, so this must be mended in the base (signoff/pending).
+- The top's hold buffers take 7.79% of its cell area in the base, near the 8% bar; its hold repair with the library's HB cells would cut it.
 - The walk's port buffers stand away from their pins, and the walk's base ECO names its cells (runs/ard_walk_route.rst).
-- The top's hold buffers take 7.79% of its cell area, near the 8% bar.
-- `make handoff` has run on the base lane only.
+- `make handoff` has written the base levels' views and the revised partitions' in a working copy; the top's revised views wait for its revision.
 
 ## Building and testing
 
