@@ -214,7 +214,7 @@ Trials before the results below, each fixed before the next:
      - 22.5 (round 1 about 14, round 2 8.5) / 9.1
      - 70.5 / 24.1
 
-The lane's revision passes every check, as in the first run, now with more hold margin at FF (+5.36 ps against +3.83 ps) and a smaller hold-buffer share (3.37% against 3.63%), for 11 ps of setup at SS (+23.54 ps against +29.83 ps): the 73 buffers on early paths that became HB2xp67 are slower at SS too.
+The lane's revised layout is runs/ard_lane_rev_routed.png, the routing picture of the flow's final report (final_routing.webp.png, written by the stock final report of OpenROAD-flow-scripts) copied as it is. The lane's revision passes every check, as in the first run, now with more hold margin at FF (+5.36 ps against +3.83 ps) and a smaller hold-buffer share (3.37% against 3.63%), for 11 ps of setup at SS (+23.54 ps against +29.83 ps): the 73 buffers on early paths that became HB2xp67 are slower at SS too.
 
 The walk's data transition went from 216 pins over 110 ps to three, and the rest of its sign-off passes. The three data pins are nets that the second round split or that its reroute of every signal net moved. ``eco_revision_split15983`` took one of the two loads of a net at 102.1 ps whose driver could not be sized, and its input still read 116.5 ps once routed: a split half-way along a weak driver's wire is not enough, and a buffer beside the driver would be. The clock root stays over 110 ps: the port net carries 10.7 fF of wire from the pin to the root buffers, driven by the budget's BUFx2, and the revision freezes the tree, so only the base can mend it (clock_net_slew). This is the second attempt at the walk's transition target.
 
