@@ -57,8 +57,6 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/connect_supplies.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_memory_clocks.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree's roots stand 80 um from the clock port: a buffer at the port carries that wire (post_cts.tcl)
-export CLOCK_PORT_BUFFER = BUFx6f_ASAP7_75t_R
 export LEVEL_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 

@@ -138,36 +138,6 @@ dict for {key pin_names} $memories {
   incr index
 }
 
-# Clock port buffer
-# Where the tree builder puts the root buffers far from the clock port, the port's own net carries
-# the wire to them behind the driving cell that the SDC gives the port: on the walk, 80 um and two
-# BUFx24 inputs behind a BUFx2, 130 ps at SS against the 110 ps clock transition limit. A level that
-# names CLOCK_PORT_BUFFER gets that cell at each clock port, driving everything that the port drove.
-if { [info exists ::env(CLOCK_PORT_BUFFER)] && $::env(CLOCK_PORT_BUFFER) ne "" } {
-  foreach clock [all_clocks] {
-    foreach port [get_property $clock sources] {
-      set bterm [$block findBTerm [get_full_name $port]]
-      if { $bterm eq "NULL" } {
-        continue
-      }
-      set net [$bterm getNet]
-      set load_pins {}
-      foreach iterm [$net getITerms] {
-        lappend load_pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-      set box [$bterm getBBox]
-      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      insert_buffer -buffer_cell $::env(CLOCK_PORT_BUFFER) -net [sta::find_net [$net getName]] \
-        -load_pins $load_pins -location [list $x $y] \
-        -buffer_name clkbuf_port_[$bterm getName] -net_name clknet_port_[$bterm getName]
-      utl::info FLW 963 [format "Clock port %s buffered by %s at (%.2f, %.2f) for %d loads." \
-        [$bterm getName] $::env(CLOCK_PORT_BUFFER) $x $y [llength $load_pins]]
-    }
-  }
-  estimate_parasitics -placement
-}
-
 # Constraints with the tree
 # Port delays count from the mean clock arrival once the tree is built, so the level's SDC is
 # read again. The flow has unset SDC_FILE by now.
