@@ -618,6 +618,25 @@ foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
     # the driver. On the walk's first revision a buffer that took every load of a net was left with
     # 57 of them at 145 ps. A single load gets a buffer half-way to it.
     lassign [pin_location $driver] dx dy
+    if { $round == 2 && [llength $loads] <= 3 } {
+      # The second round times routed wires, so a net of a few loads still over the selection is
+      # its wire's: on the walk's second attempt a split half-way to the farther of two loads left
+      # the weak driver's net at 116.5 ps once routed (102.1 ps before). A buffer beside the driver
+      # takes every load there, so that the driver sees one input and a short wire. On that same
+      # first round's database this left no data pin over 110 ps in the flow's final report.
+      insert_buffer -buffer_cell [lib_cell $split_buffer] -load_pins $loads -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
+        -buffer_name eco_revision_drive -net_name eco_revision_drive
+      set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]
+      edit $buffer added
+      incr split_count
+      set setup [get_property [get_pins $buffer/Y] slack_max]
+      if { $setup < $setup_floor } {
+        utl::warn FLW 828 [format "Revision: the split of %s leaves %.1f ps of setup in this session." $name $setup]
+      }
+      utl::info FLW 840 [format "Revision: %s (%s) beside the driver of %s takes its %d loads, %.1f ps." \
+        $buffer $split_buffer $name [llength $loads] $worst_before]
+      continue
+    }
     set by_distance {}
     foreach pin $loads {
       lassign [pin_location $pin] px py
@@ -1125,6 +1144,17 @@ write_edits
 if { [detailed_route_num_drvs] > 0 } {
   # Kept for a look at the violations; the flow's steps read only 6_1_fill.odb
   write_db $eco_dir/6_1_fill_unclean.odb
+  if { $round == 2 } {
+    # The second round's input is the first round's routed, clean database, the only one of the two
+    # that can be signed off: it stands as the round's result, with none of this round's edits.
+    # On the top's second attempt this round stopped on one short beside u_lane3 through every retry.
+    set stream [open $::env(REPORTS_DIR)/revision_edits.tsv a]
+    puts $stream "# Round 2 left [detailed_route_num_drvs] routing violations (revision_route_drc.rpt): none of the edits above is kept, and 6_1_fill.odb is the round's input, $base_odb."
+    close $stream
+    file copy -force $base_odb $eco_dir/6_1_fill.odb
+    utl::warn FLW 839 "Revision: round 2 left [detailed_route_num_drvs] routing violations, so its input, $base_odb, stands as its result."
+    exit 0
+  }
   utl::error FLW 826 "Revision: [detailed_route_num_drvs] routing violations are left."
 }
 
