@@ -314,10 +314,55 @@ A second ``make signoff`` ran in a fresh clone at add5f05 with an empty build fo
 
 The lane and the walk came out with DEF files identical to those of the first clean run (``cmp``), and sign-off passed both again with the same figures. The top's detailed routing was killed at 06:50 by the kernel's out-of-memory killer (``Killed process ... (openroad.bin) anon-rss:16346700kB``), while the revision's top ECO in the other clone held 17.8 GB and two sign-offs ran: the 47 GB machine cannot hold two of the top's detailed routes and sign-offs at once. The run was not resumed, so the top has still had no ``make signoff`` whose first sign-off passes. The next such run is to have the machine to itself.
 
+Third clean run, at cdbdb4b
+---------------------------
+
+A third ``make signoff`` ran in a fresh clone at cdbdb4b with an empty build folder, from 10:19 UTC on 2026-12-24. cdbdb4b puts a BUFx6f at the walk's clock port after the tree (``CLOCK_PORT_BUFFER`` in flow/scripts/post_cts.tcl), to take the walk's root below the 110 ps clock transition (clock_net_slew in signoff/pending). Two trials of the revision ran beside it at nice 19 in other clones.
+
+.. list-table:: Phases (build/stage_times.tsv of the run, minutes from its start)
+   :header-rows: 1
+
+   * - phase
+     - start
+     - end
+     - status
+   * - syntheses, side by side
+     - 0.4
+     - 1.3
+     - ok
+   * - ard_lane placement, tree to GDS, abstract
+     - 1.1
+     - 22.2
+     - ok
+   * - ard_lane sign-off
+     - 22.2
+     - 32.7
+     - SIGNOFF PASS, 27 passed
+   * - ard_lane revision and its sign-off
+     - 22.2
+     - 53.5
+     - SIGNOFF PASS, 28 passed
+   * - ard_walk placement, tree to GDS
+     - 1.3
+     - 40.6
+     - ok
+   * - ard_walk ECO
+     - 40.6
+     - 50.1
+     - failed: DRT-1231
+   * - own checks
+     - 53.5
+     - 54.3
+     - failed, for want of the walk's and the top's databases
+
+The tree step placed the buffer (``FLW-0963 Clock port clk_core buffered by BUFx6f_ASAP7_75t_R at (0.04, 78.73) for 2 loads``). On the tree's database, timed with placement parasitics and no wire RC, the root's input fell from 28.6/36.7 ps to 14.0/16.7 ps. The walk then routed, with setup +159.00 ps at SS and hold +2.71 ps at FF in the flow's final report, and five input ports (``beat_header[35]`` and others) at 163 to 167 ps against the base's 150 ps, which the walk's ECO mends. That ECO's detailed route stopped on ``[ERROR DRT-1231] Pin align_count\[5\]$_SDFF_PN0_/SE does not have access point``, a pin that the ECO had not touched, so the run ended there. The fix the tool notes give for this (remove every signal wire and route again) is in the revision's ECO but not in the walk's base ECO (flow/scripts/eco.tcl).
+
+c1039fc takes the clock port buffer out again, so that the base is the walk that the first two clean runs built identically, and the clock root stays listed. A fourth run at 64088e5 was stopped one minute in, since it could not end within the time that remained, so the top still has no ``make signoff`` whose first sign-off passes.
+
 Open
 ----
 
 - The top's hold buffers take 7.79% of its cell area, close to the 8% bar, and the revision adds more.
 - The walk's port buffers still stand away from their pins, and the walk's ECO names its cells (runs/ard_walk_route.rst).
-- Two clock nets exceed 110 ps, which sign-off holds to the data limit (signoff/pending).
+- Two clock nets exceed 110 ps, which sign-off holds to the data limit (signoff/pending). A buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to route again every signal net when it meets DRT-1231, as the revision's ECO does.
 - Why the top's build differs from run K's was not traced.

@@ -255,10 +255,44 @@ Own checks on the second attempt
 
 On the lane's and the walk's revised databases: SCAN SHIFT PASS (2 and 4 chains), MEASURE PASS (SLVT 15.8% and 15.5%, hold buffers 3.37% and 2.54%) and REVISION COUNT PASS (291 and 1,379 cells added or resized, 41 and 207 moved, no clock cell, clock net or frozen object changed). The top's own checks and flat timing did not run, for want of its database. ``make handoff-ard_lane_rev handoff-ard_walk_rev`` wrote every view of the two revised partitions; their LEF files are identical to the base's.
 
+Third attempt
+-------------
+
+Two changes to the second round, both in 64088e5, and a trial that did not land:
+
+- **A buffer beside a weak driver.** In the second round, a net of up to three loads that is still over the selection on its routed wire, and whose driver cannot be sized, gets a BUFx6f beside its driver that takes every load (``eco_revision_drive``), instead of a split half-way to its farther loads. The walk's second round, run again with it on the same first-round database (the second attempt's, in a clone of 64088e5 with that database copied in), put 72 such buffers in and 7 splits, with the same count of edits as before (79 added, 30 resized; 4.21% edited in all, 0.63% moved).
+- **The first round's database stands where the second cannot route.** A second round that still leaves routing violations after its retries writes its unclean database aside and copies its input, the first round's routed and clean database, as its result, with a line in revision_edits.tsv saying that none of its edits is kept.
+- **Trial, not landed: neighbours routed again.** Each retry also removed the wires of every net whose pins lie within 2 um (first retry) or 5 um (second) of the marker. On the top's second round (the same database as the second attempt, without the buffer beside the driver) the retries routed 224 and then 484 nets again, and the same M3 short between ``net9108`` and ``lane_feat_data[237]`` at (65.52, 262.08) came back each time. The wires that the DEF shows for the two nets do not overlap there (M3 at x = 65.529 um and 65.457 um), so the marker's cause is still not found, and the trial was taken out.
+
+ard_walk_rev
+^^^^^^^^^^^^
+
+``signoff run`` on the walk's new second round ended::
+
+    SIGNOFF OPEN ard_walk_rev (not signed off): 27 passed; open: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+    OPEN  electrical   11 of 13 items passed, 278 s
+            fail slew/func/SS: 3 pins over; worst clkbuf_0_clk_core/A 0.1274 ns (at most 0.11), delaybuf_0_clk_core/A 0.1225 ns (at most 0.11)
+
+The three pins are the clock root that the revision freezes (``clkbuf_0_clk_core/A``, ``delaybuf_0_clk_core/A`` and the port ``clk_core``), in both modes; no data pin is over 110 ps, against three at 116.0 to 117.0 ps on the second attempt. From sign-off's report.json (``scripts/signoff_summary.py``): setup +163.03 / +329.63 / +378.63 ps at SS / TT / FF and +4,075.89 ps in shift at SS; hold +15.49 / +14.51 / +5.93 ps in both modes with 10 ps of uncertainty; static IR drop 0.33%; 33,505 cells. Its layout is runs/ard_walk_rev_routed.png, the flow's final report's routing picture (final_routing.webp.png), copied as it is. The clock root is the base's (clock_net_slew).
+
+koshi_ard_rev
+^^^^^^^^^^^^^
+
+The top's second round was not run again with 64088e5 for want of time; what that commit does when the round cannot route was applied by hand in the revision's clone: the first round's 6_final.odb was copied to the second round's 6_1_fill.odb, and ``make`` ran the flow's final report and GDS and ``make signoff-koshi_ard_rev`` on it. Sign-off then reads, on the first round's database::
+
+    SIGNOFF OPEN koshi_ard_rev (not signed off): 26 passed; open: slack, electrical, levels; not applicable: lock, antenna, rebuilt, faults, record
+
+From report.json: setup +9.75 / +167.12 / +240.70 ps at SS / TT / FF and +3,935.37 ps in shift at SS; hold +20.66 / +1.30 / -8.60 ps (func), IR drop 1.77%, 33,821 cells. Its layout is runs/koshi_ard_rev_routed.png, the routing picture of that final report, copied as it is. The open checks:
+
+- slack OPEN: hold -8.60 ps at FF in both modes, on 16 of 11,204 endpoints (func), from ``u_packer.input_data[121]`` into ``u_packer.u_buffer.entries[5][121]``, 37.2 ps in all; against -13.37 ps on 113 endpoints after the first attempt;
+- electrical OPEN: 22 data pins over 110 ps at SS, worst 132.3 ps at ``eco_revision_split18303/A`` (against 17, worst 140.6 ps, after the first attempt), 3 at TT and 5 at FF;
+- its hold buffers take 7.98% of the cell area by the ECO's own count after the first round (``FLW-0801``), under the bar of 8% by 0.02 points.
+
+This is the third attempt at the top's revised hold and transition, and none of the three is met. What limits it: the hold misses are into the packer's buffer entries, where the base already carries most of the top's hold buffers (7.79% of cell area), and the second round that would add 78 HB1xp67 there stops on one routing violation beside ``u_lane3``.
+
 Open
 ----
 
-- The top's second round stops on one routing violation beside ``u_lane3`` (above). Next: find what the round changes there, with the kept database.
-- The walk's three data pins over 110 ps call for a third round, or a split buffer beside a weak driver instead of half-way along its wire.
-- The walk's clock root (clock_net_slew) and the top's hold-buffer share are the base's: the revision freezes the tree, and the base's 7.79% leaves it 0.21 points. Both are to be mended in the base: a root buffer at the walk's clock pin, and the top's hold repair with the library's hold buffers (HB1xp67 to HB4xp67 give 1.2 to 2.6 times a BUFx2's delay at 0.8 to 1.4 times its area).
+- The top's second round stops on one routing violation beside ``u_lane3``, a short that the two nets' wires in the DEF do not show; the round's unclean database is kept in the build folder. The top's revision stands on its first round's database.
+- The walk's clock root (clock_net_slew) and the top's hold-buffer share are the base's: the revision freezes the tree, and the base's 7.79% leaves it 0.21 points. Both are to be mended in the base: a root buffer at the walk's clock pin (tried in cdbdb4b; the walk's base ECO then stopped on DRT-1231, runs/make_signoff.rst), and the top's hold repair with the library's hold buffers (HB1xp67 to HB4xp67 give 1.2 to 2.6 times a BUFx2's delay at 0.8 to 1.4 times its area).
 - ``make signoff`` runs both rounds beside the base, but has not yet run end to end that way.

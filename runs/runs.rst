@@ -410,3 +410,21 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 1 (router, round 2)
      - not measured
      - revision.rst
+   * - ard_walk revision 4
+     - second round again on revision 3's first-round database, with a buffer beside each weak driver of up to three loads (64088e5): 1,379 cells edited (4.21%), 208 moved (0.63%); SIGNOFF OPEN, electrical (the frozen clock root only, up to 127.4 ps); no data pin over 110 ps
+     - +163.0
+     - 0
+     - +5.93 (10 ps uncertainty)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 4,237.8
+     - revision.rst
+   * - koshi_ard revision 4
+     - revision 3's second round routed again with neighbours within 2 and 5 um of the marker (trial, not landed): the same short stayed; revision 3's first-round database then signed off as the round's result (64088e5): SIGNOFF OPEN, slack, electrical, levels
+     - +9.75
+     - 0
+     - -8.60 (FF, 16 endpoints)
+     - 0
+     - 1 (router, round 2); sign-off drc and lvs pass on round 1
+     - 4,759.9
+     - revision.rst

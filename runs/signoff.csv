@@ -49,14 +49,14 @@ ard_walk_rev,die_area_um2,15139.3
 ard_walk_rev,edited_cells_pct,4.20517
 ard_walk_rev,excepted_endpoints,0
 ard_walk_rev,exceptions,2
-ard_walk_rev,hold_slack_ns,0.005308
-ard_walk_rev,moved_cells_pct,0.631232
+ard_walk_rev,hold_slack_ns,0.005931
+ard_walk_rev,moved_cells_pct,0.634282
 ard_walk_rev,period_ns,1.111
-ard_walk_rev,power_mw,29.6056
-ard_walk_rev,setup_slack_ns,0.163829
+ard_walk_rev,power_mw,29.6024
+ard_walk_rev,setup_slack_ns,0.163027
 ard_walk_rev,synth_cells,31103
 ard_walk_rev,timed_endpoints,19225
-ard_walk_rev,wire_length_um,221031
+ard_walk_rev,wire_length_um,220924
 koshi_ard,bench_above_bound_bases_per_cycle,0.7164
 koshi_ard,bench_above_bound_cycles,55123
 koshi_ard,bench_cycles,10357
@@ -84,18 +84,18 @@ koshi_ard_rev,bench_throughput_bases_per_cycle,3.5898
 koshi_ard_rev,bench_workload_cycles,9337
 koshi_ard_rev,bench_workload_end_ns,11348.5
 koshi_ard_rev,bench_workload_start_ns,966.884
-koshi_ard_rev,cell_area_um2,4782.5
+koshi_ard_rev,cell_area_um2,4759.9
 koshi_ard_rev,core_area_um2,42939.6
 koshi_ard_rev,die_area_um2,44749.7
-koshi_ard_rev,edited_cells_pct,3.76781
+koshi_ard_rev,edited_cells_pct,3.65682
 koshi_ard_rev,excepted_endpoints,36
 koshi_ard_rev,exceptions,6
-koshi_ard_rev,hold_slack_ns,-0.013371
+koshi_ard_rev,hold_slack_ns,-0.008597
 koshi_ard_rev,max_delays_ns,1.111
-koshi_ard_rev,moved_cells_pct,0.716964
+koshi_ard_rev,moved_cells_pct,0.665967
 koshi_ard_rev,period_ns,1.111
-koshi_ard_rev,power_mw,132.406
-koshi_ard_rev,setup_slack_ns,0.011312
+koshi_ard_rev,power_mw,132.413
+koshi_ard_rev,setup_slack_ns,0.009748
 koshi_ard_rev,synth_cells,28371
 koshi_ard_rev,timed_endpoints,28377
-koshi_ard_rev,wire_length_um,249009
+koshi_ard_rev,wire_length_um,247840
