@@ -3,6 +3,8 @@
 #   make signoff              synthesis to GDS of every level and its revision, then signoff and the own checks
 #   make signoff-ard_lane     signoff run of one level on its present build
 #   make signoff-ard_lane_rev signoff run of one level's hold and transition revision
+#   make signoff RELEASE=1    the same, with sign-off's release bars (--release) at
+#                             every level that has no row of its own in signoff/pending
 #
 # The partitions and the top's synthesis run side by side. Each partition's
 # sign-off and revision run as soon as its layout is done, while the top builds
@@ -44,8 +46,11 @@ layouts:
 	$(MAKE) -j4 layout-koshi_ard
 
 signoff-koshi_ard signoff-koshi_ard_rev: SIGNOFF_CORES = 12
+# A release run takes nothing as open, so a level with a pending row of its
+# own keeps the plain run, whose verdict then says OPEN
+release_flag = $(if $(RELEASE),$(if $(shell grep -q '^$(1):' signoff/pending && echo open),,--release))
 $(addprefix signoff-,$(LEVELS) $(addsuffix _rev,$(LEVELS))): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* --record
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* --record $(call release_flag,$*)
 
 $(addprefix signed-,$(LEVELS)): signed-%: layout-%
 	$(call timed,$* sign-off,$(MAKE) signoff-$*)
