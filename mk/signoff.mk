@@ -4,7 +4,8 @@
 #   make signoff-ard_lane     signoff run of one level on its present build
 #   make signoff-ard_lane_rev signoff run of one level's hold and transition revision
 #   make signoff RELEASE=1    the same, with sign-off's release bars (--release) at
-#                             every level that has no row of its own in signoff/pending
+#                             every level that has no row of its own in signoff/pending,
+#                             against the committed record, which it leaves as it is
 #
 # The partitions and the top's synthesis run side by side. Each partition's
 # sign-off and revision run as soon as its layout is done, while the top builds
@@ -46,11 +47,13 @@ layouts:
 	$(MAKE) -j4 layout-koshi_ard
 
 signoff-koshi_ard signoff-koshi_ard_rev: SIGNOFF_CORES = 12
-# A release run takes nothing as open, so a level with a pending row of its
-# own keeps the plain run, whose verdict then says OPEN
-release_flag = $(if $(RELEASE),$(if $(shell grep -q '^$(1):' signoff/pending && echo open),,--release))
+# A plain run writes its figures to the record (runs/signoff.csv). A release run
+# compares them with the committed record, so it writes none; it takes nothing
+# as open, so a level with a pending row of its own keeps the plain run, whose
+# verdict then says OPEN.
+signoff_flags = $(if $(RELEASE),$(if $(shell grep -q '^$(1):' signoff/pending && echo open),,--release),--record)
 $(addprefix signoff-,$(LEVELS) $(addsuffix _rev,$(LEVELS))): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* --record $(call release_flag,$*)
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$* $(call signoff_flags,$*)
 
 $(addprefix signed-,$(LEVELS)): signed-%: layout-%
 	$(call timed,$* sign-off,$(MAKE) signoff-$*)
