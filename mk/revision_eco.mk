@@ -49,7 +49,11 @@ revision_reroute_ard_walk_2 := $(revision_reroute_ard_walk)
 revision_reroute_koshi_ard_1 := $(revision_reroute_koshi_ard)
 revision_reroute_koshi_ard_2 := touched
 
-revision_orfs = $(call orfs,$(1),/$(if $(2),$(2),rev)) NUM_CORES=$(revision_cores_$(1)) $(revision_flow_$(1))
+# The top's retries end with routing obstructions outside its partitions' edges (revision_eco.tcl)
+revision_edge_strip_koshi_ard := 0.04
+
+revision_orfs = $(call orfs,$(1),/$(if $(2),$(2),rev)) NUM_CORES=$(revision_cores_$(1)) $(revision_flow_$(1)) \
+	$(if $(revision_edge_strip_$(1)),REVISION_EDGE_STRIP=$(revision_edge_strip_$(1)))
 
 .PHONY: $(foreach level,$(REVISION_LEVELS),$(level)-revision $(level)-revision-timing $(level)-revision-count)
 .PHONY: $(addsuffix -revision-abstract,$(PARTITIONS)) revision-count-bad

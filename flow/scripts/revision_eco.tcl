@@ -1089,9 +1089,39 @@ if { $wires > 0 || [dict size $touched] > 0 || $unwired > 0 } {
 # its RVT twin. So the first retry gives each cell on the nets that the report names its master of
 # before this round, where the round resized it, and routes those nets and the cells' nets again;
 # the second routes the named nets again. An undone twin's hold is then what it was before.
+#
+# A third retry, where REVISION_EDGE_STRIP gives a width in um, puts a routing obstruction of that
+# width on M2 and M3 outside each edge of each hardened partition for the router alone, and routes
+# the named nets again. The top's first round in the fourth clean run stopped on an M2 spacing marker
+# between net9108 and u_lane3's edge, whose M2 obstruction ends between two M3 tracks; on that
+# round's unclean database, strips of 0.04 um and a new route of net9108 ended with no violation in
+# 9 minutes (runs/revision.rst). The strips are taken out again before the database is written.
+set edge_strips {}
+set max_retries [expr {[env_var_exists_and_non_empty REVISION_EDGE_STRIP] ? 3 : 2}]
 set retries 0
-while { [detailed_route_num_drvs] > 0 && $retries < 2 } {
+while { [detailed_route_num_drvs] > 0 && $retries < $max_retries } {
   incr retries
+  if { $retries == 3 } {
+    set strip [expr {round($::env(REVISION_EDGE_STRIP) * $dbu)}]
+    foreach inst [$block getInsts] {
+      if { ![[$inst getMaster] isBlock] } {
+        continue
+      }
+      set box [$inst getBBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      foreach name {M2 M3} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        foreach edge [list [list [expr {$x0 - $strip}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $strip}] $y1] \
+                          [list $x0 [expr {$y0 - $strip}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $strip}]]] {
+          lappend edge_strips [odb::dbObstruction_create $block $layer {*}$edge]
+        }
+      }
+    }
+    utl::warn FLW 841 "Revision: [llength $edge_strips] routing obstructions of $::env(REVISION_EDGE_STRIP) um on M2 and M3 outside the partitions' edges (try 3)."
+  }
   set marked [dict create]
   set stream [open $::env(REPORTS_DIR)/revision_route_drc.rpt]
   while { [gets $stream line] >= 0 } {
@@ -1139,6 +1169,9 @@ while { [detailed_route_num_drvs] > 0 && $retries < 2 } {
   }
   file rename -force $::env(REPORTS_DIR)/revision_route_drc.rpt $::env(REPORTS_DIR)/revision_route_drc_$retries.rpt
   detailed_route {*}$route_arguments
+}
+foreach obstruction $edge_strips {
+  odb::dbObstruction_destroy $obstruction
 }
 write_edits
 if { [detailed_route_num_drvs] > 0 } {
