@@ -51,7 +51,7 @@ The constraints of each mode and corner are written by ``write_sdc`` from an ope
 Figures of the views
 ^^^^^^^^^^^^^^^^^^^^
 
-The base views come from the databases of one ``make signoff`` run from a clean checkout at c36b094, in which the lane and the walk passed sign-off and the top passed on a second sign-off run of its database, after the crossing entries of 8ac57d5 (runs/make_signoff.rst, "Clean run"). The revision's come from its second attempt on those databases (runs/revision.rst, "Second attempt: two rounds").
+The base views come from the databases of one ``make signoff`` run from a clean checkout at 3802720, in which every level passed sign-off, the top on its first run (runs/make_signoff.rst, "Fourth clean run"); they are identical to those of the first clean run at c36b094. The revised lane's and walk's views come from the same run (runs/revision.rst, "Fourth clean run"). The top's revised figures below are its third attempt's, on the same base; that run made no revised top.
 
 .. list-table::
    :header-rows: 1
@@ -78,11 +78,11 @@ The base views come from the databases of one ``make signoff`` run from a clean 
      - 1.77% of 0.7 V
    * - setup slack at SS, revision
      - +23.5 ps
-     - +163.0 ps (third attempt)
+     - +160.0 ps
      - +9.75 ps (third attempt: the two-round ECO's first round)
    * - hold slack at FF, revision (10 ps uncertainty)
      - +5.36 ps
-     - +5.93 ps (third attempt)
+     - +6.17 ps
      - -8.60 ps on 16 endpoints (third attempt)
 
 Outline and pins
@@ -251,9 +251,9 @@ Both revisions keep 33 ps of setup uncertainty and 110 ps on clock nets. The rev
 Open items
 ----------
 
-- The base revision is signed off. The hold and transition revision is not: its lane passes sign-off, its walk leaves only its frozen clock root over 110 ps (third attempt), and its top's second round does not route, so the top's revision stands on its first round's database, which misses hold by 8.60 ps at FF and leaves 22 data pins over 110 ps; the top's revised views have not been written (runs/revision.rst). Release 1.0 has not been made.
+- The base revision is signed off. The hold and transition revision is not: its lane passes sign-off, its walk leaves only its frozen clock root over 110 ps, and its top's rounds stop beside ``u_lane3`` (the first round in the fourth clean run, the second on the attempts before), so the top's revision stands on the third attempt's first-round database, which misses hold by 8.60 ps at FF and leaves 22 data pins over 110 ps; the top's revised views have not been written (runs/revision.rst). Release 1.0 has not been made.
 - Two clock nets exceed the 110 ps clock transition: the walk's ``clk_core`` port net and a trunk of the top's tree at SS. Sign-off holds them to the 150 ps data limit in the base, because the timer does not take their pins for clock pins.
 - The walk's port buffers stand up to 64 um from their pins. A placement step that puts them at their pins was tried and is not in the flow yet.
 - The memories are the kit's fakeram and fakeregfile macros. Their Liberty is typical only and carries a 10% derate in every timing, so figures that rest on them are estimates. The kit gives them no layout, so their cells in the GDS are empty.
-- ``make handoff-koshi_ard`` (with the two partitions) and ``make handoff-ard_lane_rev handoff-ard_walk_rev`` have written every view of the base levels and of the revised partitions, from the clean run's databases and the revision's second attempt (the walk's revised views predate its third attempt), in a working copy at add5f05 with the revision's scripts of 12354af; sources.tsv there says "with local changes". The top's revised views have not been written, and no view has yet been read by a tool other than the one that wrote it.
+- ``make handoff-ard_lane handoff-ard_walk handoff-ard_lane_rev handoff-ard_walk_rev`` and ``make handoff-koshi_ard`` have written every view of the base levels and of the revised partitions from the fourth clean run's databases, in that run's clone at 3802720; sources.tsv there says "with local changes", which is the run's emptied release flag in mk/signoff.mk (runs/make_signoff.rst). The top's revised views have not been written, for want of a revised top from a ``make signoff``, and no view has yet been read by a tool other than the one that wrote it.
 - The chain order file and a scan description for the pattern tools are not among the hand-off views.

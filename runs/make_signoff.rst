@@ -359,10 +359,108 @@ The tree step placed the buffer (``FLW-0963 Clock port clk_core buffered by BUFx
 
 c1039fc takes the clock port buffer out again, so that the base is the walk that the first two clean runs built identically, and the clock root stays listed. A fourth run at 64088e5 was stopped one minute in, since it could not end within the time that remained, so the top still has no ``make signoff`` whose first sign-off passes.
 
+Fourth clean run, at 3802720
+----------------------------
+
+A fourth ``make signoff`` ran in a fresh clone at 3802720 with an empty build folder, from 15:30 UTC on 2026-12-24, with nothing else of weight on the machine. It was started as ``make signoff RELEASE=1``, to be the release run as well. The lane's sign-off then stopped at once with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``: 3802720 asked for ``--release`` beside ``--record``, which sign-off refuses. So, 26 minutes in, the clone's ``release_flag`` was emptied by hand, which makes every later sign-off of the run the plain one with ``--record``, as ``make signoff`` without RELEASE does at 3802720 and at 2ea8ee1, and the lane's sign-off was run again by hand (``make signoff-ard_lane``, its second row below). 2ea8ee1 corrects the flag: a release run compares with the committed record and writes none. No other file of the clone differed from 3802720, so every stage read that commit's files, whose layouts, checks and sign-off configurations are those of a615f61 too. The run is therefore not a release run.
+
+.. list-table:: Phases (build/stage_times.tsv of the run, minutes from its start)
+   :header-rows: 1
+
+   * - phase
+     - start
+     - end
+     - status
+   * - syntheses, side by side
+     - 0.0
+     - 0.9
+     - ok
+   * - ard_lane placement, tree to GDS (19.4), abstract
+     - 0.8
+     - 24.3
+     - ok
+   * - ard_lane sign-off, as started
+     - 24.3
+     - 24.4
+     - SIGNOFF ERROR (--release with --record)
+   * - ard_lane sign-off, by hand
+     - 27.7
+     - 37.8
+     - SIGNOFF PASS, 27 passed
+   * - ard_lane revision (21.6) and its sign-off (9.6)
+     - 24.3
+     - 55.5
+     - SIGNOFF PASS, 28 passed
+   * - ard_walk placement (7.8), tree to GDS (32.6)
+     - 0.9
+     - 41.4
+     - ok
+   * - ard_walk ECO and abstract
+     - 41.4
+     - 54.9
+     - ok
+   * - ard_walk sign-off
+     - 54.9
+     - 78.5
+     - SIGNOFF PASS, 27 passed
+   * - ard_walk revision (67.3) and its sign-off (25.0)
+     - 54.9
+     - 147.3
+     - SIGNOFF OPEN, 27 passed; electrical open (its clock root)
+   * - koshi_ard placement
+     - 54.9
+     - 60.0
+     - ok
+   * - koshi_ard tree to GDS
+     - 60.0
+     - 98.0
+     - ok
+   * - koshi_ard ECO: clock, hold and setup steps
+     - 98.0
+     - 163.1
+     - ok
+   * - koshi_ard sign-off, its first
+     - 163.1
+     - 188.7
+     - SIGNOFF PASS, 28 passed
+   * - koshi_ard revision, first round
+     - 163.1
+     - 217.6
+     - failed: one routing violation
+   * - own checks
+     - 217.6
+     - 222.9
+     - base all pass; the top's revision's three fail for want of its database
+
+The run took 222.9 minutes, 3.7 hours, against the 6 hours allowed. The lane's, the walk's and the top's databases came out identical to those of the first clean run at every stage (``md5sum`` of each 6_final.def: the lane's routed, the walk's routed and after its ECO, the top's routed and after each of its three ECO steps), and sign-off gave every figure of runs/signoff.csv again to the last digit, so the base's figures of the first clean run stand for this one too ("Sign-off figures" above). The revised lane and walk came from the revision's scripts of 64088e5, read here for the first time with the base in the same run.
+
+The top's sign-off ran once, on the database that the run made, and ended::
+
+    SIGNOFF PASS koshi_ard: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+with the partitions' whole runs counted under levels. So the base passes sign-off at every level in one ``make signoff`` from a clean checkout, on committed files alone, and flat timing, the scan shift simulation, the four-state simulation and the level measures pass on its databases:
+
+- ``FOUR-STATE PASS 4 runs``, every control output known from cycle 12;
+- ``SCAN SHIFT PASS`` with 2, 4 and 12 chains; the top's chains hold 1,061 to 1,062 flops;
+- ``MEASURE PASS`` at each level: SLVT 16.0%, 15.8% and 8.8% of cells; hold buffers 3.35%, 2.47% and 7.79% of cell area; every channel between the top's partitions 11.868 or 11.988 um against 12.0; ``clk_reg`` 25 ps after ``clk_core`` at SS and 8 ps before it at FF, within 30;
+- ``FLAT PASS``: setup +13.7 ps at SS and hold +1.4 ps at FF in the functional mode, setup +3,918.9 ps and hold +1.4 ps in shift.
+
+Sign-off's release bars were then run on the run's lane, walk and top, in folders of their own (``signoff run ... --release``, which compares the figures with the record that the run wrote): ``SIGNOFF PASS ard_lane: 28 passed`` and ``SIGNOFF PASS ard_walk: 28 passed``, with the record compared. The top's ended ``SIGNOFF PASS koshi_ard: 29 passed``. This is not the release run that release 1.0 asks for, which is a whole ``make signoff RELEASE=1`` once the top's revision routes within it.
+
+The revision
+^^^^^^^^^^^^
+
+- ard_lane_rev: SIGNOFF PASS, 28 passed, with the figures of its second and third attempts (runs/revision.rst).
+- ard_walk_rev: SIGNOFF OPEN, 27 passed, electrical open on its frozen clock root alone (130.9 ps at ``clkbuf_0_clk_core/A``); setup +159.98 ps at SS, hold +6.17 ps at FF with 10 ps of uncertainty, 4.39% of cells added or resized and 0.63% moved (runs/revision.rst, "Fourth clean run").
+- koshi_ard_rev: its first round stopped with ``[ERROR FLW-0826] Revision: 1 routing violations are left``: an M2 spacing marker between ``net9108`` and the east edge of ``u_lane3`` at (65.394, 263.511), which both retries left (the first gave ``_43611_`` its SLVT master back and routed three nets again, the second one). The first round has no earlier clean database to fall back on, so the top's revision has no database in this run, and its sign-off, scan shift simulation, measure and flat timing failed for want of it. ``net9108`` is the same net that stopped the second round on the second and third attempts (runs/revision.rst).
+
+The stage times of the run are in build/stage_times.txt; the table above gives each phase. The partitions' hand-off views (``make handoff-ard_lane handoff-ard_walk handoff-ard_lane_rev handoff-ard_walk_rev``) and the top's (``make handoff-koshi_ard``) were written from the run's databases in the run's clone while the top's revision ran; their sources.tsv says "with local changes", which is the emptied release flag of mk/signoff.mk.
+
 Open
 ----
 
+- The top's revision has had no database from ``make signoff``: its first round stopped on one routing violation in the fourth clean run. The third retry with routing obstructions outside the partitions' edges (runs/revision.rst, "Fourth clean run") has not yet run within ``make signoff``.
 - The top's hold buffers take 7.79% of its cell area, close to the 8% bar, and the revision adds more.
 - The walk's port buffers still stand away from their pins, and the walk's ECO names its cells (runs/ard_walk_route.rst).
 - Two clock nets exceed 110 ps, which sign-off holds to the data limit (signoff/pending). A buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to route again every signal net when it meets DRT-1231, as the revision's ECO does.
-- Why the top's build differs from run K's was not traced.
+- Why the top's build differs from run K's was not traced; the first and the fourth clean runs built the same top.

@@ -273,7 +273,7 @@ ard_walk_rev
     OPEN  electrical   11 of 13 items passed, 278 s
             fail slew/func/SS: 3 pins over; worst clkbuf_0_clk_core/A 0.1274 ns (at most 0.11), delaybuf_0_clk_core/A 0.1225 ns (at most 0.11)
 
-The three pins are the clock root that the revision freezes (``clkbuf_0_clk_core/A``, ``delaybuf_0_clk_core/A`` and the port ``clk_core``), in both modes; no data pin is over 110 ps, against three at 116.0 to 117.0 ps on the second attempt. From sign-off's report.json (``scripts/signoff_summary.py``): setup +163.03 / +329.63 / +378.63 ps at SS / TT / FF and +4,075.89 ps in shift at SS; hold +15.49 / +14.51 / +5.93 ps in both modes with 10 ps of uncertainty; static IR drop 0.33%; 33,505 cells. Its layout is runs/ard_walk_rev_routed.png, the flow's final report's routing picture (final_routing.webp.png), copied as it is. The clock root is the base's (clock_net_slew).
+The three pins are the clock root that the revision freezes (``clkbuf_0_clk_core/A``, ``delaybuf_0_clk_core/A`` and the port ``clk_core``), in both modes; no data pin is over 110 ps, against three at 116.0 to 117.0 ps on the second attempt. From sign-off's report.json (``scripts/signoff_summary.py``): setup +163.03 / +329.63 / +378.63 ps at SS / TT / FF and +4,075.89 ps in shift at SS; hold +15.49 / +14.51 / +5.93 ps in both modes with 10 ps of uncertainty; static IR drop 0.33%; 33,505 cells. Its layout picture was replaced by the fourth clean run's (below). The clock root is the base's (clock_net_slew).
 
 koshi_ard_rev
 ^^^^^^^^^^^^^
@@ -290,9 +290,27 @@ From report.json: setup +9.75 / +167.12 / +240.70 ps at SS / TT / FF and +3,935.
 
 This is the third attempt at the top's revised hold and transition, and none of the three is met. What limits it: the hold misses are into the packer's buffer entries, where the base already carries most of the top's hold buffers (7.79% of cell area), and the second round that would add 78 HB1xp67 there stops on one routing violation beside ``u_lane3``.
 
+Fourth clean run
+----------------
+
+The fourth clean run (runs/make_signoff.rst, "Fourth clean run, at 3802720") built both rounds at every level beside the base, with the scripts of 64088e5, for the first time in one ``make signoff``. Its base databases are identical to those of the first clean run, which the earlier attempts read.
+
+- **ard_lane_rev**: SIGNOFF PASS, 28 passed, with the figures of the second and third attempts: setup +23.54 ps at SS, hold +5.36 ps at FF, 2.73% of cells added or resized and 0.38% moved; MEASURE PASS (SLVT 15.8%, hold buffers 3.37%) and SCAN SHIFT PASS (2 chains).
+- **ard_walk_rev**: its first round put in 712 cells and resized 643, its second 59 and 28, with 49 buffers beside a weak driver (``FLW-0840``): 1,440 cells edited (4.39%) and 207 moved (0.63%), against budgets of 1,639 and 327. Sign-off::
+
+      SIGNOFF OPEN ard_walk_rev (not signed off): 27 passed; open: electrical; not applicable: lock, antenna, rebuilt, levels, faults, record
+              fail slew/func/SS: 3 pins over; worst clkbuf_0_clk_core/A 0.1309 ns (at most 0.11), delaybuf_0_clk_core/A 0.1257 ns (at most 0.11)
+
+  Setup +159.98 / +333.96 / +375.75 ps at SS / TT / FF and +4,077.94 ps in shift; hold +15.54 / +14.60 / +6.17 ps in both modes; IR 0.32%; 33,564 cells. No data pin is over 110 ps; the three pins are the frozen clock root again, 3.5 ps slower than on the third attempt, whose second round read another first round. MEASURE PASS (SLVT 15.5%, hold buffers 2.54%) and SCAN SHIFT PASS (4 chains). Its layout is runs/ard_walk_rev_routed.png, the flow's final report's routing picture (final_routing.webp.png) of this run, copied as it is.
+- **koshi_ard_rev**: the first round made 486 cells and resized 735 (3.66%), moved 222 (0.67%), and routed every signal net again, as on the third attempt. Detailed routing then left one M2 spacing marker between ``net9108`` and the east edge of ``u_lane3``, at (65.394, 263.511) - (65.407, 263.529), through its iterations and both retries, and the round stopped (``FLW-0826``). The third attempt's first round, from the same base and scripts of the same round but the second attempt's walk views, had routed clean. ``net9108`` runs from ``place9110`` at (66.7, 254.1), beside the lane's east edge, up that edge to eight OR2x2 loads at y = 290.25, above the lane; the marker lies where its M2 reaches the edge of the lane's M2 obstruction, which stands at x = 65.394, between two M3 tracks. On the third attempt's unclean second round, the short marker with ``lane_feat_data[237]`` lay on that net's M3 wire at x = 65.529 under ``net9108``'s M5 wire, and no M3 shape of ``net9108`` is at the marker in the DEF.
+
+So this run has no revised top; the top's revision stands on the third attempt's database (above), which keeps its figures and its misses.
+
+A trial on that round's unclean database (6_1_fill_unclean.odb), in an OpenROAD session of its own on 12 threads: routing obstructions 0.04 um wide on M2 and M3 outside each of the four edges of each of the five partitions (40 in all), the wire of ``net9108`` removed, the incremental global route and ``detailed_route -droute_end_iter 30``. The router's first pass over the die found 63 violations, the strips against wires that stood in them, and its optimisation iterations ended with none, in 9 minutes. So the cause lies at the edge of the lane's M2 obstruction, 0.027 um west of the first M3 track outside the lane (x = 65.421 um, read from the tracks of the DEF): the marker's 0.013 um gap to the edge, under M2's 0.018 um spacing, fits the M2 of a via on that track. That reading comes from the coordinates, not from the router's own account. The revision's retries now end, at the top (``REVISION_EDGE_STRIP`` = 0.04 in mk/revision_eco.mk), with a third try that adds those strips and routes the named nets again, and takes the strips out before the database is written. The trial's database was not carried on through the flow, and the third try has not yet run within ``make signoff``; it also applies to the second round's short beside ``u_lane3``, where it was not tried.
+
 Open
 ----
 
-- The top's second round stops on one routing violation beside ``u_lane3``, a short that the two nets' wires in the DEF do not show; the round's unclean database is kept in the build folder. The top's revision stands on its first round's database.
+- The top's revision has no database from a ``make signoff``: in the fourth clean run its first round stopped on one M2 spacing marker beside ``u_lane3``, and on the second and third attempts its second round stopped beside the same edge. It stands on the third attempt's first-round database (hold -8.60 ps at FF on 16 endpoints, 22 data pins over 110 ps, hold buffers 7.98%). The third retry with routing obstructions outside the partitions' edges cleared the first round's marker in a trial, and waits for a whole run.
 - The walk's clock root (clock_net_slew) and the top's hold-buffer share are the base's: the revision freezes the tree, and the base's 7.79% leaves it 0.21 points. Both are to be mended in the base: a root buffer at the walk's clock pin (tried in cdbdb4b; the walk's base ECO then stopped on DRT-1231, runs/make_signoff.rst), and the top's hold repair with the library's hold buffers (HB1xp67 to HB4xp67 give 1.2 to 2.6 times a BUFx2's delay at 0.8 to 1.4 times its area).
-- ``make signoff`` runs both rounds beside the base, but has not yet run end to end that way.
+- The top's revised hand-off views have not been written.

@@ -428,3 +428,30 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 1 (router, round 2); sign-off drc and lvs pass on round 1
      - 4,759.9
      - revision.rst
+   * - fourth clean run, make signoff at 3802720
+     - every level and its revision from synthesis in one ``make signoff`` from an empty build folder, 222.9 minutes: base databases identical to the first clean run's; SIGNOFF PASS at the lane, the walk and the top (the top on its first sign-off, 28 passed); own checks on the base all pass; lane revision SIGNOFF PASS, walk revision SIGNOFF OPEN (electrical, its frozen clock root); the top's revision stopped in its first round on one routing violation
+     - +13.7 (top); lane +34.9, walk +165.2
+     - 0
+     - +1.38 (top); lane +7.25, walk +4.54
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 4,695.8
+     - make_signoff.rst ("Fourth clean run")
+   * - ard_walk revision 5
+     - both rounds in the fourth clean run (scripts of 64088e5): 1,440 cells edited (4.39%), 207 moved (0.63%); SIGNOFF OPEN, electrical on the frozen clock root alone (130.9 ps); hold buffers 2.54%
+     - +160.0
+     - 0
+     - +6.17 (10 ps uncertainty)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 4,246.0
+     - revision.rst ("Fourth clean run")
+   * - koshi_ard revision 5
+     - first round in the fourth clean run: 1,221 cells edited (3.66%), 222 moved (0.67%); stopped on one M2 spacing marker between net9108 and u_lane3's edge through both retries; no database
+     - not reached
+     - 
+     - not reached
+     - 0
+     - 1 (router, round 1)
+     - 
+     - revision.rst ("Fourth clean run")

@@ -43,20 +43,20 @@ ard_walk,timed_endpoints,19225
 ard_walk,wire_length_um,218587
 ard_walk_rev,bench_walk_gap_cycles,0
 ard_walk_rev,bench_walk_latency_cycles,8
-ard_walk_rev,cell_area_um2,4237.84
+ard_walk_rev,cell_area_um2,4246.03
 ard_walk_rev,core_area_um2,14783.9
 ard_walk_rev,die_area_um2,15139.3
-ard_walk_rev,edited_cells_pct,4.20517
+ard_walk_rev,edited_cells_pct,4.39118
 ard_walk_rev,excepted_endpoints,0
 ard_walk_rev,exceptions,2
-ard_walk_rev,hold_slack_ns,0.005931
-ard_walk_rev,moved_cells_pct,0.634282
+ard_walk_rev,hold_slack_ns,0.006172
+ard_walk_rev,moved_cells_pct,0.631232
 ard_walk_rev,period_ns,1.111
-ard_walk_rev,power_mw,29.6024
-ard_walk_rev,setup_slack_ns,0.163027
+ard_walk_rev,power_mw,29.654
+ard_walk_rev,setup_slack_ns,0.159979
 ard_walk_rev,synth_cells,31103
 ard_walk_rev,timed_endpoints,19225
-ard_walk_rev,wire_length_um,220924
+ard_walk_rev,wire_length_um,221223
 koshi_ard,bench_above_bound_bases_per_cycle,0.7164
 koshi_ard,bench_above_bound_cycles,55123
 koshi_ard,bench_cycles,10357

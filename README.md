@@ -4,21 +4,21 @@ koshi-ard is the aligned-read decoder of a genomic storage card controller. Comp
 
 <img src="runs/koshi_ard_routed_clean.png" alt="The routed top of the clean run: four lanes on the west edge, the walk on the east, the packer in the north strip" width="160">
 
-The base revision (standard SKU) has SIGNOFF PASS at every level on the databases of one clean run. One `make signoff` from a clean checkout at c36b094 built every level from an empty folder, gave SIGNOFF PASS at the lane and the walk, and flat timing, the scan shift simulation, the four-state simulation and the level measures all passed on it (runs/make_signoff.rst). The top's sign-off in that run failed only its crossings check, which asked for an entry for `scan_in`. With that entry (8ac57d5), a second sign-off run of the same top database ended SIGNOFF PASS. A `make signoff` that passes without that second run has not been made yet.
+The base revision (standard SKU) is signed off: one `make signoff` from a clean checkout (a fresh clone at 3802720 with an empty build folder; its one local change made every sign-off the plain run of 2ea8ee1) built every level from synthesis in 3.7 hours and gave SIGNOFF PASS at the lane, the walk and the top, the top on its first sign-off, and flat timing, the scan shift simulation, the four-state simulation and the level measures all passed on its databases (runs/make_signoff.rst, "Fourth clean run"). Its databases are identical to those of the first clean run at c36b094, so the base figures below stand for both.
 
-The hold and transition revision (long-life SKU) is a scripted ECO in two rounds on those databases (runs/revision.rst). Its lane passes sign-off (second attempt, scripts of 12354af). On its third attempt (scripts of 64088e5), its walk meets timing and every check but electrical, where only its frozen clock root (up to 127.4 ps) stays over 110 ps, a miss of the base's clock tree; its top's second round still stops on one routing violation beside a lane, so the top's revision stands on its first round's database, which misses hold by 8.6 ps at FF on 16 endpoints and leaves 22 data pins over 110 ps. The revision is not signed off, and release 1.0 has not been made. A second `make signoff` from a clean checkout, at add5f05, passed the lane and the walk again with identical layouts, but the kernel killed its top's detailed routing for want of memory while the revision ran beside it; a third, at cdbdb4b, which buffered the walk's clock port, stopped in the walk's base ECO on a router error and was taken back (runs/make_signoff.rst).
+The hold and transition revision (long-life SKU) is a scripted ECO in two rounds on those databases (runs/revision.rst). In the same run its lane passed sign-off, and its walk met timing and every check but electrical, where only its frozen clock root (130.9 ps) stays over 110 ps, a miss of the base's clock tree. Its top's first round stopped on one routing violation beside a lane, on the same net that stopped the second round on earlier attempts, so the run made no revised top; the top's revision stands on its third attempt's database, which misses hold by 8.6 ps at FF on 16 endpoints and leaves 22 data pins over 110 ps. The revision is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
-Base figures come from the clean run at c36b094 (runs/make_signoff.rst, runs/signoff.csv), revision figures of the lane from the second attempt (scripts at 12354af), of the walk and the top from the third attempt (scripts at 64088e5; the top's on its first round's database) (runs/revision.rst). Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
+Base figures come from the fourth clean run (3802720 with 2ea8ee1's plain sign-off; the same databases and figures as the first clean run at c36b094) (runs/make_signoff.rst, runs/signoff.csv). Revision figures of the lane and the walk come from that run too (revision scripts of 64088e5), of the top from its third attempt (scripts of 64088e5, on its first round's database, built on the same base) (runs/revision.rst). Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
 
-| target | specification | base (c36b094) | revision (lane: second attempt; walk, top: third) |
+| target | specification | base (fourth clean run) | revision (lane, walk: fourth clean run; top: third attempt) |
 |---|---|---|---|
-| setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +13.7 ps | lane +23.5, walk +163.0, top +9.75 ps |
-| hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +1.38 ps (FF) | lane +5.36, walk +5.93, top -8.60 ps on 16 endpoints (FF) |
-| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); two clock nets over 110 ps are held to the data limit (signoff/pending) | lane met (worst 97.5 ps); walk 3 pins over, all on the frozen clock root, up to 127.4 ps, no data pin; top 22 pins over, worst 132.3 ps |
-| static IR drop | 3% a rail: 2% top, 1% each partition | lane 0.51%, walk 0.32%, top 1.77% | lane 0.51%, walk 0.33%, top 1.77% |
-| revision edits | at most 5% of cells added or resized, 1% moved, clock tree frozen | | lane 2.73% / 0.38%, walk 4.21% / 0.63%, top 3.66% / 0.67%; clock trees unchanged |
+| setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +13.7 ps | lane +23.5, walk +160.0, top +9.75 ps |
+| hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +1.38 ps (FF) | lane +5.36, walk +6.17, top -8.60 ps on 16 endpoints (FF) |
+| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); two clock nets over 110 ps are held to the data limit (signoff/pending) | lane met (worst 97.5 ps); walk 3 pins over, all on the frozen clock root, up to 130.9 ps, no data pin; top 22 pins over, worst 132.3 ps |
+| static IR drop | 3% a rail: 2% top, 1% each partition | lane 0.51%, walk 0.32%, top 1.77% | lane 0.51%, walk 0.32%, top 1.77% |
+| revision edits | at most 5% of cells added or resized, 1% moved, clock tree frozen | | lane 2.73% / 0.38%, walk 4.39% / 0.63%, top 3.66% / 0.67%; clock trees unchanged |
 | SLVT share | at most 35% of cells | lane 16.0%, walk 15.8%, top 8.8% | lane 15.8%, walk 15.5%, top 8.6% |
 | hold buffers | under 8% of cell area | lane 3.35%, walk 2.47%, top 7.79% | lane 3.37%, walk 2.54%, top 7.98% (8.45% on the first attempt) |
 | flat timing | no negative slack across the hierarchy | FLAT PASS: setup +13.7 ps at SS, hold +1.4 ps at FF | FLAT FAIL: setup +11.3 ps at SS, hold -13.4 ps at FF on the top's 113 packer endpoints that sign-off finds, none elsewhere |
@@ -28,21 +28,20 @@ Base figures come from the clean run at c36b094 (runs/make_signoff.rst, runs/sig
 | walk latency and rate | first beat within 11 cycles; no gap at four edits a beat | 8 cycles, 0 gap cycles | same RTL |
 | coverage | 90% of lines and branches | lane 99.2 / 98.4%, walk 99.5 / 99.3%, top 99.7 / 99.2% | same RTL |
 | mutants | 26 of 30, and 14 of 20 in control | lane 90% / 95%, walk 90% / 85%, top 86.7% / 80% | same RTL |
-| cells (estimate) | lane 22,000, walk 20,000, top 10,000, corrected in the plan's "Trial synthesis" | placed: lane 10,663, walk 32,793, top 33,335 | lane 10,774, walk 33,505, top 33,821 |
+| cells (estimate) | lane 22,000, walk 20,000, top 10,000, corrected in the plan's "Trial synthesis" | placed: lane 10,663, walk 32,793, top 33,335 | lane 10,774, walk 33,564, top 33,821 |
 
 ## Open
 
-- A `make signoff` whose top passes its first sign-off: the second clean run lost its top to the out-of-memory killer; the next is to have the machine to itself.
-- The top's revision: its second round stops on one routing violation beside `u_lane3` (kept as 6_1_fill_unclean.odb for a look), so it stands on its first round's database: hold -8.60 ps at FF on 16 endpoints and 22 data pins over 110 ps, on three attempts.
-- The walk's revision: its clock root, which it freezes, stays over 110 ps; its data pins are met on the third attempt.
+- The top's revision: in the fourth clean run its first round stopped on one routing violation (M2 spacing between `net9108` and the east edge of `u_lane3`), the net that stopped its second round on the second and third attempts. It stands on its third attempt's first-round database: hold -8.60 ps at FF on 16 endpoints and 22 data pins over 110 ps. A third routing retry with thin obstructions outside the partitions' edges cleared that marker in a trial and is now in the flow, but has not yet run within `make signoff`. Its revised hand-off views have not been written.
+- The walk's revision: its clock root, which it freezes, stays over 110 ps (130.9 ps); its data pins are met.
 - Two clock nets exceed 110 ps, the walk's `clk_core` port net and a trunk of the top, which sign-off holds to the data limit in the base. The revision freezes the tree, so this must be mended in the base (signoff/pending); a buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to survive DRT-1231 first.
 - The top's hold buffers take 7.79% of its cell area in the base, near the 8% bar; its hold repair with the library's HB cells would cut it.
 - The walk's port buffers stand away from their pins, and the walk's base ECO names its cells (runs/ard_walk_route.rst).
-- `make handoff` has written the base levels' views and the revised partitions' in a working copy; the top's revised views wait for its revision.
+- Release 1.0: a whole `make signoff RELEASE=1` from a clean checkout, once the top's revision routes within `make signoff`; the revision's other misses are listed. Sign-off's release bars passed on the fourth clean run's lane, walk and top (runs/make_signoff.rst).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at every level, both partitions' flow through placement with the lane's floorplan and scan checks, and `signoff run --early` at every level. `make signoff` rebuilds every level and its revision from synthesis and runs `signoff` and the project's own checks on each, outside CI, and writes each phase's wall time to build/stage_times.txt. `make LEVEL-place`, `LEVEL-final`, `LEVEL-eco` and `LEVEL-revision` run one level's stages, `make handoff` writes the hand-off views (doc/integration.rst), and `make checks-bad` shows each of the project's own checks failing on a broken copy.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at every level, both partitions' flow through placement with the lane's floorplan and scan checks, and `signoff run --early` at every level. `make signoff` rebuilds every level and its revision from synthesis and runs `signoff` and the project's own checks on each, outside CI, and writes each phase's wall time to build/stage_times.txt; `make signoff RELEASE=1` runs sign-off with its release bars at every level without a pending row of its own. `make LEVEL-place`, `LEVEL-final`, `LEVEL-eco` and `LEVEL-revision` run one level's stages, `make handoff` writes the hand-off views (doc/integration.rst), and `make checks-bad` shows each of the project's own checks failing on a broken copy.
 
 The tools are those of the machine image: `signoff` (the project's sign-off, required), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. Build output goes to `build/`, which is not committed.
 
