@@ -459,7 +459,7 @@ The stage times of the run are in build/stage_times.txt; the table above gives e
 Open
 ----
 
-- The top's revision has had no database from ``make signoff``: its first round stopped on one routing violation in the fourth clean run. The third retry with routing obstructions outside the partitions' edges (runs/revision.rst, "Fourth clean run") has not yet run within ``make signoff``.
+- The top's revision has had no database from ``make signoff``: its first round stopped on one routing violation in the fourth clean run. A third retry with routing obstructions outside the partitions' edges cleared the marker in a trial but not as scripted (runs/revision.rst, "Fourth clean run").
 - The top's hold buffers take 7.79% of its cell area, close to the 8% bar, and the revision adds more.
 - The walk's port buffers still stand away from their pins, and the walk's ECO names its cells (runs/ard_walk_route.rst).
 - Two clock nets exceed 110 ps, which sign-off holds to the data limit (signoff/pending). A buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to route again every signal net when it meets DRT-1231, as the revision's ECO does.

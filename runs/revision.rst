@@ -306,11 +306,11 @@ The fourth clean run (runs/make_signoff.rst, "Fourth clean run, at 3802720") bui
 
 So this run has no revised top; the top's revision stands on the third attempt's database (above), which keeps its figures and its misses.
 
-A trial on that round's unclean database (6_1_fill_unclean.odb), in an OpenROAD session of its own on 12 threads: routing obstructions 0.04 um wide on M2 and M3 outside each of the four edges of each of the five partitions (40 in all), the wire of ``net9108`` removed, the incremental global route and ``detailed_route -droute_end_iter 30``. The router's first pass over the die found 63 violations, the strips against wires that stood in them, and its optimisation iterations ended with none, in 9 minutes. So the cause lies at the edge of the lane's M2 obstruction, 0.027 um west of the first M3 track outside the lane (x = 65.421 um, read from the tracks of the DEF): the marker's 0.013 um gap to the edge, under M2's 0.018 um spacing, fits the M2 of a via on that track. That reading comes from the coordinates, not from the router's own account. The revision's retries now end, at the top (``REVISION_EDGE_STRIP`` = 0.04 in mk/revision_eco.mk), with a third try that adds those strips and routes the named nets again, and takes the strips out before the database is written. The trial's database was not carried on through the flow, and the third try has not yet run within ``make signoff``; it also applies to the second round's short beside ``u_lane3``, where it was not tried.
+A trial on that round's unclean database (6_1_fill_unclean.odb), in an OpenROAD session of its own on 12 threads: routing obstructions 0.04 um wide on M2 and M3 outside each of the four edges of each of the five partitions (40 in all), the wire of ``net9108`` removed, the incremental global route and ``detailed_route -droute_end_iter 30``. The router's first pass over the die found 63 violations, the strips against wires that stood in them, and its optimisation iterations ended with none, in 9 minutes. So the cause lies at the edge of the lane's M2 obstruction, 0.027 um west of the first M3 track outside the lane (x = 65.421 um, read from the tracks of the DEF): the marker's 0.013 um gap to the edge, under M2's 0.018 um spacing, fits the M2 of a via on that track. That reading comes from the coordinates, not from the router's own account. The revision's retries now end, at the top (``REVISION_EDGE_STRIP`` = 0.04 in mk/revision_eco.mk), with a third try that adds those strips and routes the named nets again, and takes the strips out before the database is written. The trial's database was not carried on through the flow. The scripted third try was then run once, outside ``make signoff``, as the top's first round of the fourth clean run with the script of 1aab723 and the run's inputs (build/koshi_ard/rev1_strip of the run's clone, 12 threads, 73 minutes): the first route and both earlier retries left the same marker, the third try put in the 40 strips and routed ``net9108`` again, and the marker stayed, so the round stopped (``FLW-0826``). The trial differs from the script in one known way: it ran the incremental global route around the wire's removal, which gave the net new guides, where the script's retries route on the old ones. The third try is kept, and its guides are the next thing to change; it has not cleared the marker within the flow.
 
 Open
 ----
 
-- The top's revision has no database from a ``make signoff``: in the fourth clean run its first round stopped on one M2 spacing marker beside ``u_lane3``, and on the second and third attempts its second round stopped beside the same edge. It stands on the third attempt's first-round database (hold -8.60 ps at FF on 16 endpoints, 22 data pins over 110 ps, hold buffers 7.98%). The third retry with routing obstructions outside the partitions' edges cleared the first round's marker in a trial, and waits for a whole run.
+- The top's revision has no database from a ``make signoff``: in the fourth clean run its first round stopped on one M2 spacing marker beside ``u_lane3``, and on the second and third attempts its second round stopped beside the same edge. It stands on the third attempt's first-round database (hold -8.60 ps at FF on 16 endpoints, 22 data pins over 110 ps, hold buffers 7.98%). The third retry with routing obstructions outside the partitions' edges cleared the first round's marker in a trial with new global-route guides, but not as scripted, on the old guides.
 - The walk's clock root (clock_net_slew) and the top's hold-buffer share are the base's: the revision freezes the tree, and the base's 7.79% leaves it 0.21 points. Both are to be mended in the base: a root buffer at the walk's clock pin (tried in cdbdb4b; the walk's base ECO then stopped on DRT-1231, runs/make_signoff.rst), and the top's hold repair with the library's hold buffers (HB1xp67 to HB4xp67 give 1.2 to 2.6 times a BUFx2's delay at 0.8 to 1.4 times its area).
 - The top's revised hand-off views have not been written.

@@ -32,7 +32,7 @@ Base figures come from the fourth clean run (3802720 with 2ea8ee1's plain sign-o
 
 ## Open
 
-- The top's revision: in the fourth clean run its first round stopped on one routing violation (M2 spacing between `net9108` and the east edge of `u_lane3`), the net that stopped its second round on the second and third attempts. It stands on its third attempt's first-round database: hold -8.60 ps at FF on 16 endpoints and 22 data pins over 110 ps. A third routing retry with thin obstructions outside the partitions' edges cleared that marker in a trial and is now in the flow, but has not yet run within `make signoff`. Its revised hand-off views have not been written.
+- The top's revision: in the fourth clean run its first round stopped on one routing violation (M2 spacing between `net9108` and the east edge of `u_lane3`), the net that stopped its second round on the second and third attempts. It stands on its third attempt's first-round database: hold -8.60 ps at FF on 16 endpoints and 22 data pins over 110 ps. A third routing retry with thin obstructions outside the partitions' edges cleared that marker in a trial that also gave the net new global-route guides; as scripted, on the old guides, it did not. Its revised hand-off views have not been written.
 - The walk's revision: its clock root, which it freezes, stays over 110 ps (130.9 ps); its data pins are met.
 - Two clock nets exceed 110 ps, the walk's `clk_core` port net and a trunk of the top, which sign-off holds to the data limit in the base. The revision freezes the tree, so this must be mended in the base (signoff/pending); a buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to survive DRT-1231 first.
 - The top's hold buffers take 7.79% of its cell area in the base, near the 8% bar; its hold repair with the library's HB cells would cut it.
