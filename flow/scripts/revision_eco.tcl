@@ -1095,7 +1095,8 @@ if { $wires > 0 || [dict size $touched] > 0 || $unwired > 0 } {
 # the named nets again. The top's first round in the fourth clean run stopped on an M2 spacing marker
 # between net9108 and u_lane3's edge, whose M2 obstruction ends between two M3 tracks; on that
 # round's unclean database, strips of 0.04 um and a new route of net9108 ended with no violation in
-# 9 minutes (runs/revision.rst). The strips are taken out again before the database is written.
+# 9 minutes, with new global-route guides for the net; this try, on the old guides, did not clear
+# it on the same round (runs/revision.rst). The strips are taken out again before the database is written.
 set edge_strips {}
 set max_retries [expr {[env_var_exists_and_non_empty REVISION_EDGE_STRIP] ? 3 : 2}]
 set retries 0
