@@ -33,7 +33,7 @@ First review
    * - DR4
      - The lane's byte buffer fills at edge t, the dealer sees it two registers later and stops at t+3, and four words already in flight are written into a full buffer. A registered ``m_axis_tready`` alone sends a beat twice or drops one.
      - high
-     - Every partition link stops at a fill level that leaves room for four more words. ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` drive two-entry register slices.
+     - L + 2 transfers of a sender with ready latency L can still arrive after the last fill level that kept ready high, so every receiver on a partition link drops ready while it still has room for L + 2 more from its sender. ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` drive two-entry register slices.
      - lane bench run ``backpressure``; top bench runs ``backpressure`` and ``above_bound``, in CI
    * - DR5
      - 33.6 + 28.0 + 28.0 = 89.6 um of regfiles in one column against a 60 um lane edge. Turned by 90 degrees, their M4 pins and stripes run parallel to the M5 straps.

@@ -135,7 +135,7 @@ The divider has no reset and runs through every reset, so its phase after power-
 Resets
 ------
 
-``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock, and can come from any source. In the functional mode the wire from each pin to its synchronizer is bounded by one core period (1,111 ps, ``set_max_delay``) and has no hold check. The top's logic in a domain takes its reset at the third edge of that domain's clock after the pin falls, and runs again from the fifth edge after the pin rises, or the sixth when the first stage resolves late. The partitions follow two core edges later. Each reset acts on its own domain, and ``clk_reg`` keeps running through both. What each domain does in reset, and which handshakes are discarded, is given in the Interface of koshi-ard, "Clocks and resets".
+``rst_core_n`` and ``rst_reg_n`` are active low. Each is asserted asynchronously and released through a two-flop synchronizer on its own clock, and can come from any source. In the functional mode the wire from each pin to its synchronizer is bounded by one core period (1,111 ps, ``set_max_delay``) and has no hold check. Either pin may be a pulse of any width, even one that spans no clock edge, and its whole domain is reset. The register domain takes its reset at the third ``clk_reg`` edge after ``rst_reg_n`` falls and runs again from the fifth edge after it rises. For ``rst_core_n``, with edge a the last ``clk_core`` edge before the pin falls and edge b the first after it rises, the top's core logic takes the reset at edges a + 3 to b + 5, the lanes and the walk at edges a + 5 to b + 5, and both run again from edge b + 6. Either release comes one edge later when the first stage resolves late. Each reset acts on its own domain, and ``clk_reg`` keeps running through both. What each domain does in reset, and which handshakes are discarded, is given in the Interface of koshi-ard, "Clocks and resets".
 
 In shift mode ``test_mode`` takes both reset pins around their synchronizers, so the tester drives them as data with the scan budgets below.
 

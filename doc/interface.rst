@@ -29,7 +29,9 @@ Clocks and resets
 
 ``clk_reg`` is synchronous to ``clk_core``, and each of its rising edges coincides with a rising edge of ``clk_core``. The divider runs freely, during every reset too, so its phase after power-up is not fixed. ``reg_phase`` is high in each core cycle that ends on a rising edge of ``clk_reg``, so an AXI4-Lite master on ``clk_core`` can align its transfers. With ``test_mode`` high, ``clk_reg`` is ``clk_core`` itself.
 
-Each reset pin is asserted asynchronously and released through a two-stage synchronizer on its own clock (``rst_core_n`` on ``clk_core``, ``rst_reg_n`` on ``clk_reg``). The synchronizer output then passes through two ordinary flops before any use, so that the distributed reset is both asserted and released on a clock edge. Every functional flop has a synchronous reset. A domain of the top therefore takes its reset at the third edge of its own clock after its pin falls, and leaves it at the fifth edge after the pin rises, or the sixth when the synchronizer's first stage resolves late. The core reset is pipelined further down to each partition (``rst_core_n`` of ``ard_lane`` and ``ard_walk``) through one flop in the top, and the partition re-times it with one more, so the lanes and the walk follow two core edges later.
+Each reset pin is asserted asynchronously and released through a two-stage synchronizer on its own clock (``rst_core_n`` on ``clk_core``, ``rst_reg_n`` on ``clk_reg``). The synchronizer output then passes through two ordinary flops before any use, so that the distributed reset is both asserted and released on a clock edge. Every functional flop has a synchronous reset. Either pin may be a pulse of any width, even one that spans no clock edge, and the whole domain is then reset. The register domain takes its reset at the third ``clk_reg`` edge after ``rst_reg_n`` falls, and leaves it at the fifth edge after the pin rises, or the sixth when the synchronizer's first stage resolves late.
+
+For ``rst_core_n``, let edge ``a`` be the last ``clk_core`` edge before the pin falls and edge ``b`` the first after it rises (``b = a + 1`` for a pulse that spans no edge). The top's core logic takes the reset at edges ``a + 3`` to ``b + 5``. The lanes and the walk get it from the top's reset tree and re-time it once inside (``rst_core_n`` of ``ard_lane`` and ``ard_walk``), so they take it at edges ``a + 5`` to ``b + 5``. Both run from edge ``b + 6``, or one edge later when the synchronizer's first stage resolves late, so no transfer crosses between the top and a partition while either side is in reset. For a pulse between edges 0 and 1, the top is reset at edges 3 to 6 and the partitions at edges 5 and 6, and both run from edge 7.
 
 .. list-table::
    :header-rows: 1
@@ -39,17 +41,19 @@ Each reset pin is asserted asynchronously and released through a two-stage synch
      - register domain
    * - ``rst_core_n`` asserted
      - lanes, walk, dealer, merge and packer return to idle. ``s_axis_tready`` and ``m_axis_tvalid`` are low. Core counters clear. A partial output block is lost.
-     - keeps its configuration. ``clk_reg`` keeps running. AXI4-Lite accesses complete. ``STATUS`` and the counters read as their reset values.
+     - keeps its configuration. ``clk_reg`` keeps running. AXI4-Lite accesses complete. ``STATUS`` reads 0x4 (``core_reset`` alone) and the counters read 0.
    * - ``rst_reg_n`` asserted
      - finishes every block and reference packet it has accepted, with the active configuration. Accepts no new packet until the register domain is out of reset and ``CONTROL.enable`` is 1 again.
-     - registers return to their reset values. Every AXI4-Lite ready and valid output is low from the edge at which the domain takes its reset.
+     - the counters and ``STATUS`` keep their values, and the other registers return to their reset values. Every AXI4-Lite ready and valid output is low from the edge at which the domain takes its reset.
 
-No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during a core reset, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low during a register reset. A handshake that would complete on the edge at which a domain takes its reset is discarded, as the master on that port is reset by the same signal. An access in the first cycle after either reset ends is accepted normally.
+Neither reset clears the reference window, and a reference packet cut off by a core reset may have written any of its words.
+
+No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` is low during a core reset, and ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low during a register reset. A handshake that would complete on the edge at which a domain takes its reset is discarded, as the master on that port is reset by the same signal. A reset ends once its pin has risen and its domain has taken the reset. An access presented from then on waits for the port's ready and is accepted normally.
 
 Active configuration
 ^^^^^^^^^^^^^^^^^^^^
 
-The core domain keeps one active copy of the configuration (``CONTROL.init_state`` and the quality map). It copies the register values into it in every cycle in which no packet is in flight in the core domain, that is, when the dealer, every lane, the merge, the walk and the packer are idle. A packet is accepted only while the register domain is out of reset, ``CONTROL.enable`` is 1, and the active copy equals the registers. So after a register write that changes the configuration, new packets wait until the accepted ones have finished, and every block is decoded and written with one configuration. ``STATUS.config_pending`` shows the wait.
+The core domain keeps one active copy of the configuration (``CONTROL.init_state`` and the quality map). It copies the register values into it in every cycle in which no packet is in flight in the core domain, that is, when the dealer, every lane, the merge, the walk and the packer are idle. A block is in flight until its last beat has left on ``m_axis`` (its last beats may wait in the output register slice). A packet is accepted only while the register domain is out of reset, ``CONTROL.enable`` is 1, and the active copy equals the registers. A packet whose header has been accepted is taken to its end, whatever ``CONTROL.enable`` does. So after a register write that changes the configuration, new packets wait until the accepted ones have finished, and every block is decoded and written with one configuration. No header is accepted at the ``clk_reg`` edge that takes a register write. A block whose header is accepted before that edge gets the old configuration, and one accepted after it the new. ``STATUS.config_pending`` shows the wait.
 
 Top level: koshi_ard
 --------------------
@@ -203,7 +207,7 @@ A reference packet is written into the walk only after every read of earlier blo
 Output stream
 ^^^^^^^^^^^^^
 
-Each block becomes one packet on ``m_axis``, ended by ``m_axis_tlast``. It holds the block's reads in order, each as an 8-byte read header followed by one byte for each base, packed back to back across beats. The read header is the read header feature word (below), least significant byte first. A base byte holds the base in ``[1:0]`` and its quality value in ``[7:2]``. ``m_axis_tkeep`` is all ones on every beat but the last, on which it marks the valid bytes as a run from byte 0, and the bytes it leaves out are 0. A block with no reads gives one beat with ``m_axis_tkeep`` = 0 and ``m_axis_tlast`` = 1. Blocks leave in the order of the input stream.
+Each block becomes one packet on ``m_axis``, ended by ``m_axis_tlast``. It holds the block's reads in order, each as an 8-byte read header followed by one byte for each base, packed back to back across beats. The read header is the read header feature word (below), least significant byte first. A base byte holds the base in ``[1:0]`` and its quality value in ``[7:2]``. ``m_axis_tkeep`` is all ones on every beat but the last, on which it marks the valid bytes as a run from byte 0, and the bytes it leaves out are 0. A block whose bytes end on a beat boundary ends with that full beat, which carries ``m_axis_tlast``. A block with no reads gives one beat with ``m_axis_tkeep`` = 0 and ``m_axis_tlast`` = 1. Blocks leave in the order of the input stream.
 
 Base ``p`` of a read is the reference base at the read's current window position, unless an edit at position ``p`` says otherwise. Its quality bin is that of the last edit at position ``p``, or else the read's default. The quality value is ``QUALITY_MAP`` at that bin, as held in the active configuration.
 
@@ -259,7 +263,7 @@ Addresses are byte addresses, and bits ``[1:0]`` of an address are ignored. Ever
      - ``READ_COUNT``
      - RO
      - 0
-     - reads sent on ``m_axis``
+     - reads whose last byte has been sent on ``m_axis``
    * - 0x028
      - ``ERROR_COUNT``
      - RO
@@ -271,7 +275,7 @@ Addresses are byte addresses, and bits ``[1:0]`` of an address are ignored. Ever
      - 0
      - reference packets, short and empty ones included
 
-Unused bits of a RW register read as 0. The counters are 32-bit, wrap, and are cleared by a core reset. A core reset discards the packets in flight with all their events, so an error of a discarded block is never counted, even when its lane reports it in the cycle of the reset edge. ``STATUS.core_busy`` is 1 while any packet is in flight in the core domain, and ``STATUS.core_reset`` while the core domain is in reset.
+Unused bits of every register read as 0. The counters are 32-bit, wrap, and are cleared by a core reset. A core reset discards the packets in flight with all their events, so an error of a discarded block is never counted, even when its lane reports it in the cycle of the reset edge. ``STATUS.core_busy`` is 1 while any packet is in flight in the core domain, and ``STATUS.core_reset`` while the top's core logic is in reset. ``STATUS`` bit 4 + i (``lane_busy`` bit i) is 1 while lane i holds a block, and the k-th block after a core reset goes to lane k mod 4, counting from 0.
 
 ``init_state`` is the probability state index given to every context at block start. Values 47 to 63 act as 46.
 
@@ -570,4 +574,35 @@ With ``beat_ready`` high, a beat with at most EDITS_PER_BEAT edits leaves in the
 Partition links
 ---------------
 
-``in_``, ``feat_``, ``ref_`` and ``beat_`` are registered on both sides of each boundary, so the round trip is four cycles. On these links ``valid`` alone marks a transfer, and ``ready`` is a stop level. A sender may assert ``valid`` in cycle ``t`` only if ``ready`` was high in cycle ``t - L``, where ``L`` is the sender's fixed ready latency, from 1 to 4. A receiver accepts every transfer, so it drops ``ready`` while it still has room for four more.
+``in_``, ``feat_``, ``ref_`` and ``beat_`` are registered on both sides of each boundary, so the round trip is four cycles. On these links ``valid`` alone marks a transfer, and ``ready`` is a stop level. A sender may assert ``valid`` in cycle ``t`` only if ``ready`` was high in cycle ``t - L``, where ``L`` is the sender's fixed ready latency, from 1 to 4. A receiver accepts every transfer, and ``L + 2`` transfers can still arrive after the last occupancy that let ``ready`` stay high, so it drops ``ready`` while it still has room for ``L + 2`` more from its sender (six at ``L = 4``). A receiver that drains one transfer a cycle keeps its sender running at that rate only if it holds ``ready`` high up to an occupancy of at least ``L + 2``.
+
+The receivers of the ``in_``, ``feat_`` and ``beat_`` links are sized as in the table. The walk's ``feat_`` receiver is sized for any sender, and its ready level is below the merge's ``L + 2``, so after ``beat_ready`` has held the walk the merge's transfers resume with a gap of a few cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - sender, ``L``
+     - receiver
+     - entries
+     - ``ready`` high up to
+   * - ``in_``
+     - dealer, 2
+     - lane byte buffer
+     - 64 words, 8 block headers
+     - 58 words and 2 headers
+   * - ``feat_`` of a lane
+     - lane, 3
+     - merge lane buffer
+     - 10
+     - 5
+   * - ``feat_`` of the walk
+     - merge, 2
+     - walk feature queue
+     - 7
+     - 1
+   * - ``beat_``
+     - walk, 2
+     - packer beat buffer
+     - 8
+     - 4

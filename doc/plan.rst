@@ -41,7 +41,7 @@ EDITS_PER_BEAT is planned at 4 and stays there. At 5, one beat could delete 80 b
 Trial synthesis
 ^^^^^^^^^^^^^^^
 
-The first synthesis of each level, with the flow's settings (RVT, LVT and SLVT cells, an empty adder map, ``-noabc``), scan flops after the odb swap and the clock gates, gave the counts below, and the planned sizes are corrected to them. The lane came out at under half its estimate, because its buffers are macros and its decoder holds one group of eight contexts in flops. The walk and the top came out larger. In the walk the compaction crossbar, the edit queue and the per-lane offsets take most of the cells. In the top the link buffering that the stop-level links need (six entries at each receiver) and the packer's byte rotator and beat buffer take most of them. The walk was also synthesized at EDITS_PER_BEAT = 5 and 6 with a plain Yosys script (18,892, 23,069 and 26,899 cells at 4, 5 and 6), so 4 is the value nearest its estimate as well.
+The first synthesis of each level, with the flow's settings (RVT, LVT and SLVT cells, an empty adder map, ``-noabc``), scan flops after the odb swap and the clock gates, gave the counts below, and the planned sizes are corrected to them. The lane came out at under half its estimate, because its buffers are macros and its decoder holds one group of eight contexts in flops. The walk and the top came out larger. In the walk the compaction crossbar, the edit queue and the per-lane offsets take most of the cells. In the top the link buffering that the stop-level links need (10 entries at each of the merge's four lane inputs, 8 at the packer's beat input) and the packer's byte rotator and beat buffer take most of them. The walk was also synthesized at EDITS_PER_BEAT = 5 and 6 with a plain Yosys script (18,892, 23,069 and 26,899 cells at 4, 5 and 6), so 4 is the value nearest its estimate as well.
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +131,9 @@ For example, a block of 100 reads with two substitutions each gives 301 feature 
 Reference walk
 ^^^^^^^^^^^^^^
 
-The walk emits one beat a cycle while each beat carries at most EDITS_PER_BEAT edits and its feature words arrive in time, and a beat with n edits above that takes ceil(n / EDITS_PER_BEAT) cycles (Interface of koshi-ard, "Rate and latency"). Within a block its supply is one feature word a cycle from a lane's buffer, which the merge groups into transfers of a read header and up to four edits. A read therefore takes as many cycles as the larger of its beat count and its feature word count.
+The walk emits one beat a cycle while each beat carries at most EDITS_PER_BEAT edits and its feature words arrive in time, and a beat with n edits above that takes ceil(n / EDITS_PER_BEAT) cycles (Interface of koshi-ard, "Rate and latency"). Within a block its supply is one feature word a cycle from a lane's buffer, which the merge groups into transfers of a read header and up to four edits. An edit that closes the transfer being formed (an edit of another beat, or one past EDITS_PER_BEAT edits) is taken in the same cycle and opens the next transfer, so the merge takes one word every cycle. A read therefore takes as many cycles as the larger of its beat count and its feature word count.
+
+The top's receivers are sized for this rate (Interface of koshi-ard, "Partition links"). Each of the merge's four lane buffers holds 10 words and keeps ``feat_ready`` high up to an occupancy of 5, the L + 2 of the lane's sender (L = 3). The packer's beat buffer holds 8 beats and keeps ``beat_ready`` high up to 4, the L + 2 of the walk's sender (L = 2). Each has room above that level for the L + 2 transfers that its sender can still send. The packer takes a read's 8-byte header together with its first beat's bases in one step and holds up to 72 bytes, so it emits one 32-byte beat a cycle and takes a read of one beat in one step. For short reads ``m_axis`` then sets the rate: a 32-base read is 40 bytes, one every 1.25 cycles.
 
 The window is 1,024 words of 32 bases in four banks, with bank = word mod 4, so any four consecutive words lie in four different banks and are read in one cycle. A deletion removes at most 16 bases, so the four edits of a beat delete at most 64. A beat begins at most 31 bases into its first word and covers 32 output bases plus its deletions, which is at most 31 + 32 + 64 = 127 window bases, inside the 128 that four words hold. Each beat thus reads the four words from its first word in one cycle at any alignment. Insertions only shorten the span.
 
@@ -222,7 +224,7 @@ After the first synthesis the outlines were resized from the real cell areas at 
 RTL freeze
 ^^^^^^^^^^
 
-The RTL is frozen as of the commit that adds this section. Its last changes came from the first routed runs and a failing bench run: the packer's skid register follows the slice input while it is empty, so that of its flops only ``skid_valid`` waits for the late ``m_axis_tready``, and the top's lane error register leaves reset one edge after the core domain, so that a two-edge core reset counts no error of a discarded block. A later change to the RTL needs a reason from a report, a review or a failing test, and the benches' coverage (at least 90% of lines and branches at each level) runs in every landing check. The frozen outlines and their starting utilizations are those of the table above, with the lane at 54% and the walk at 46%, and the top's die set by the partitions and channels.
+The RTL is frozen as of the commit that adds this section. Its last changes came from the first routed runs: the packer's skid register follows the slice input while it is empty, so that of its flops only ``skid_valid`` waits for the late ``m_axis_tready``. A later change to the RTL needs a reason from a report, a review or a failing test, and the benches' coverage (at least 90% of lines and branches at each level) runs in every landing check. The frozen outlines and their starting utilizations are those of the table above, with the lane at 54% and the walk at 46%, and the top's die set by the partitions and channels.
 
 Die and channels
 ^^^^^^^^^^^^^^^^
@@ -372,7 +374,7 @@ Each reset pin is asserted asynchronously and released through ``ard_reset_sync`
      - ``clk_core``
      - 1
 
-Counting from the pin, the top's logic in a domain takes its reset at the third edge of that domain's clock after the pin falls, and the partitions at the fifth ``clk_core`` edge. On release the two synchronizer stages add two edges, so the top's logic runs normally from the fifth edge after the pin rises and the partitions from the seventh, or one edge later when the pin rises too close to an edge for the first stage. The partitions thus trail the top by two cycles both ways. Words that cross a boundary in those cycles are lost with the rest of the core state, and after release a partition's readies stay low until it runs, so the top sends it nothing before then. What each domain does in reset is given in the Interface of koshi-ard, section "Clocks and resets".
+Either pin may be a pulse of any width, even one that spans no clock edge, and its whole domain is reset. The register domain takes its reset at the third ``clk_reg`` edge after ``rst_reg_n`` falls and runs from the fifth edge after it rises. For ``rst_core_n``, with edge a the last ``clk_core`` edge before the pin falls and edge b the first after it rises, the top's core logic takes the reset at edges a + 3 to b + 5 and the partitions, two flops further down, at edges a + 5 to b + 5. The top's core logic is held until the partitions leave the reset, so both run from edge b + 6 and no word crosses a boundary while either side is in reset. Every release comes one edge later when the pin rises too close to an edge for the first stage. What each domain does in reset is given in the Interface of koshi-ard, section "Clocks and resets".
 
 Timing budgets
 --------------

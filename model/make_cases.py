@@ -871,6 +871,131 @@ def top_small(directory):
     case.write(directory, "small")
 
 
+def low_bin_read(rng, first_word, word_count, lengths, edits):
+    """A read like region_read's whose qualities all fall in bins 0 to 3, which QUALITY_MAP0 holds."""
+    read = region_read(rng, first_word, word_count, lengths, edits)
+    read.quality = rng.randrange(4)
+    for edit in read.edits:
+        edit.quality = rng.randrange(4)
+    return read
+
+
+def _block_output(output):
+    blocks = []
+    current = []
+    for beat in output:
+        current.append(beat)
+        if beat.tlast:
+            blocks.append(current)
+            current = []
+    return blocks
+
+
+RESET_PULSE_WORD = 100
+RESET_PULSE_WORDS = 32
+RESET_PULSE_LATE_WORD = 600
+RESET_PULSE_LATE_WORDS = 8
+
+
+def top_reset_pulse(directory):
+    """A window of 32 words, a block of four reads that a core reset cuts, a clean block of two reads, then an
+    8-word reference packet and a block over it, which leaves with QUALITY_MAP0 changed."""
+    rng = random.Random(3006)
+    config = top.Config(init_state=0, quality_map=(4, 9, 14, 19, 24, 29, 34, 39))
+    changed = top.Config(init_state=0, quality_map=tuple(
+        value ^ 0x15 if index < 4 else value for index, value in enumerate(config.quality_map)))
+    case = TopCase(config)
+    case.reference(RESET_PULSE_WORD, [rng.getrandbits(64) for _ in range(RESET_PULSE_WORDS)])
+
+    # The last read is the shortest, so the block ends soon after its first beat
+    cut = [region_read(rng, RESET_PULSE_WORD, RESET_PULSE_WORDS, (250, 400), (0, 1)) for _ in range(3)]
+    cut.append(region_read(rng, RESET_PULSE_WORD, RESET_PULSE_WORDS, (150, 170), (1, 1)))
+    case.block(0xB00, cut, rng)
+    clean = [region_read(rng, RESET_PULSE_WORD, RESET_PULSE_WORDS, (40, 70), edits) for edits in ((1, 1), (0, 0))]
+    case.block(0xB01, clean, rng)
+
+    case.reference(RESET_PULSE_LATE_WORD, [rng.getrandbits(64) for _ in range(RESET_PULSE_LATE_WORDS)])
+    late = [low_bin_read(rng, RESET_PULSE_LATE_WORD, RESET_PULSE_LATE_WORDS, (40, 120), (1, 3)) for _ in range(2)]
+    case.block(0xB02, late, rng)
+
+    result = case.write(directory, "reset_pulse")
+    before = _block_output(result.output)
+    after = _block_output(top.run(case.beats, changed).output)
+    if before[2] == after[2] or sum(len(read.edits) for read in cut) == 0:
+        raise AssertionError("top_reset_pulse: the late block does not show the changed map, or the cut block has no edit")
+    output = before[0] + before[1] + after[2]
+    write_memh(directory / "top_reset_pulse_out.memh", (1, 32, 256),
+               [(beat.tlast, beat.tkeep, beat.tdata) for beat in output])
+    write_memh(
+        directory / "top_reset_pulse_config.memh",
+        (6, 48),
+        [(config.init_state, config.quality_map_word()), (changed.init_state, changed.quality_map_word())],
+    )
+
+
+WALK_RATE_WORDS = 64
+LANE_START_CYCLES = 6
+
+
+def walk_rate_read(rng, length, edits):
+    """A read of the given length and edits, placed where its span lies inside the rate case's window."""
+    read = Read(0, length, random_quality(rng), edits)
+    span = length + sum(edit.deletion_length for edit in edits if edit.kind == DELETION)
+    read.start = rng.randint(0, WALK_RATE_WORDS * 32 - span)
+    return read
+
+
+def spread_substitutions(rng, length, count):
+    """count substitutions in a read, at most EDITS_PER_BEAT in any beat."""
+    while True:
+        positions = sorted(rng.sample(range(length), count))
+        beats = [position // walk.BEAT_BASES for position in positions]
+        if max(beats.count(beat) for beat in beats) <= walk.EDITS_PER_BEAT:
+            return [random_edit(rng, position, SUBSTITUTION) for position in positions]
+
+
+def one_change_a_beat(rng, length):
+    edits = []
+    for beat in range(walk.beat_count(Read(0, length, 0))):
+        position = rng.randrange(beat * walk.BEAT_BASES, min((beat + 1) * walk.BEAT_BASES, length))
+        edits.append(random_edit(rng, position, rng.choice((SUBSTITUTION, INSERTION))))
+    return edits
+
+
+def walk_need(reads):
+    """Cycles that the walk needs for a block fed one feature word a cycle, end of block included."""
+    return sum(max(walk.beat_count(read), 1 + len(read.edits)) for read in reads) + 1
+
+
+def top_walk_rate(directory):
+    """Blocks that the walk's rate binds, in two groups of at most four, one for each lane."""
+    rng = random.Random(3007)
+    case = TopCase(top.Config(init_state=0, quality_map=(3, 9, 15, 21, 27, 33, 39, 45)))
+    case.reference(0, [rng.getrandbits(64) for _ in range(WALK_RATE_WORDS)])
+    blocks = [
+        [walk_rate_read(rng, 511, []) for _ in range(3)],
+        [walk_rate_read(rng, 480, one_change_a_beat(rng, 480)) for _ in range(3)],
+        [walk_rate_read(rng, 10, []) for _ in range(40)],
+        [walk_rate_read(rng, 150, spread_substitutions(rng, 150, 6)) for _ in range(9)],
+        [walk_rate_read(rng, 480, [edit for beat in range(15) for edit in beat_edits(rng, beat, 4, length=480)])],
+        [walk_rate_read(rng, 32, []) for _ in range(48)],
+    ]
+    records = []
+    for number, reads in enumerate(blocks):
+        code = case.block(0xC00 + number, reads, rng)
+        lane_block = syntax.decode_block(0xC00 + number, len(reads), len(code), code, case.config.init_state)
+        words = len(lane_block.words)
+        beats = [beat for read in reads for beat in walk.read_beats(read, [0] * walk.WINDOW_WORDS, (0,) * 8)]
+        if words > 64 or len(code) > 512 or max(beat.edits for beat in beats) > walk.EDITS_PER_BEAT:
+            raise AssertionError(f"top_walk_rate block {number} is not bound by the walk")
+        lane_cycles = LANE_START_CYCLES + lane_block.bins + lane_block.byte_renormalizations + 2 * lane_block.group_changes
+        records.append((walk_need(reads), lane_cycles))
+    if [need for need, _ in records] != [49, 49, 41, 64, 62, 49]:
+        raise AssertionError(f"top_walk_rate needs {[need for need, _ in records]}")
+    case.write(directory, "walk_rate")
+    write_memh(directory / "top_walk_rate_blocks.memh", (16, 20), records)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", type=pathlib.Path, default=ROOT / "tests" / "cases")
@@ -903,6 +1028,8 @@ def main():
         top_reference(directory)
         top_malformed(directory)
         top_small(directory)
+        top_reset_pulse(directory)
+        top_walk_rate(directory)
     return 0
 
 

@@ -74,6 +74,11 @@ scheme = "static"
 from = ["u_walk.beat_header[63]"]
 reason = "ard_walk ties beat_header[63], the kind bit of the read header, to 0 (Interface of koshi-ard, Feature words), so its timing view gives the pin no clock arc, and no value crosses"
 
+# Walk rate through the top: cycles that a walk-bound block takes beyond its bound and the bench's allowance
+[[goal]]
+figure = "bench_top_walk_gap_cycles"
+max = 0
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

@@ -176,7 +176,7 @@ module koshi_ard_tb;
   // Case storage
   logic [129:0] input_beats [0:MAX_INPUT_BEATS];
   logic [288:0] output_beats [0:MAX_OUTPUT_BEATS];
-  logic [53:0] config_record [0:1];
+  logic [53:0] config_record [0:2];
   logic [127:0] counts_record [0:1];
   int input_count = 0;
   int output_count = 0;
@@ -192,6 +192,7 @@ module koshi_ard_tb;
   longint output_cycle [0:MAX_OUTPUT_BEATS];
   logic [5:0] case_init_state = '0;
   logic [47:0] case_quality_map = '0;
+  logic [47:0] case_later_quality_map = '0;
   logic [31:0] expected_blocks = '0;
   logic [31:0] expected_reads = '0;
   logic [31:0] expected_errors = '0;
@@ -314,10 +315,11 @@ module koshi_ard_tb;
     input_count = int'(input_beats[0]);
     output_count = int'(output_beats[0]);
     if (input_count < 1 || input_count > MAX_INPUT_BEATS || output_count < 1 || output_count > MAX_OUTPUT_BEATS
-        || config_record[0] != 1 || counts_record[0] != 1) begin
+        || !(config_record[0] inside {1, 2}) || counts_record[0] != 1) begin
       fatal($sformatf("case %s has %0d input and %0d output beats, outside the bench's storage", name, input_count, output_count));
     end
     {case_init_state, case_quality_map} = config_record[1];
+    case_later_quality_map = config_record[0] == 2 ? config_record[2][47:0] : case_quality_map;
     {expected_blocks, expected_reads, expected_errors, expected_references} = counts_record[1];
 
     index_packets(name);
@@ -943,6 +945,8 @@ module koshi_ard_tb;
     $display("FIGURE above_bound_cycles %0d", span);
     $display("FIGURE above_bound_bases_per_cycle %0.4f", real'(case_bases) / real'(span));
     finish_checks();
+    walk_rate_sequence();
+    finish_checks();
   endtask
 
   // Status with the last beat of each block held back
@@ -1096,6 +1100,7 @@ module koshi_ard_tb;
     core_quiet_check = 1'b0;
     wait_stream_done();
     finish_checks();
+    pulse_sweep(1'b1);
   endtask
 
   // Runs: core resets two and three edges long around a lane's error pulse
@@ -1164,6 +1169,7 @@ module koshi_ard_tb;
     start_stream(0, READY_HIGH, 100);
     wait_stream_done();
     finish_checks();
+    pulse_sweep(1'b0);
   endtask
 
   // Runs: lane 2's feature buffer drained up to each cycle before its next word
@@ -1881,6 +1887,357 @@ module koshi_ard_tb;
       error($sformatf("STATUS is 0x%08h after writes to it, expected 0", status));
     end
     finish_checks();
+  endtask
+
+  // Core reset pulses that span no clock edge
+  // The pin falls 100 ps after a core edge and rises 800 ps after it, so no
+  // edge samples it low and only the synchronizer's clear sees the pulse. The
+  // case holds a window, a block of four reads that the pulse cuts, a clean
+  // block of two reads, then a reference packet of eight words and a block
+  // over it, whose output is written for QUALITY_MAP0 changed.
+  localparam realtime PULSE_FALL_NS = 0.1;
+  localparam realtime PULSE_RISE_NS = 0.8;
+  localparam int PULSE_TRAFFIC_DELAY = 12;
+  localparam int PULSE_TRAFFIC_LIMIT = 1500;
+  localparam int PULSE_COUNTER_DELAY = 8;
+  localparam int PULSE_WINDOW_PACKET = 0;
+  localparam int PULSE_CUT_PACKET = 1;
+  localparam int PULSE_CLEAN_PACKET = 2;
+  localparam int PULSE_LATER_PACKET = 3;
+  localparam int PULSE_BLOCKS = 3;
+
+  // Pulse positions, in core edges after the cut block's header is taken
+  // A pulse leaks most often near the first beat of a read, so the early
+  // sweep takes every fourth edge there and every 64th elsewhere. The late
+  // sweep takes every edge from sixteen before the block's last beat to one
+  // after it, where the walk presents the block's end.
+  localparam int PULSE_COARSE_STEP = 64;
+  localparam int PULSE_READ_STEP = 4;
+  localparam int PULSE_READ_SPAN = 12;
+  localparam int PULSE_END_LEAD = 16;
+  localparam int PULSE_END_TAIL = 1;
+
+  int pulse_first_output [0:PULSE_BLOCKS - 1];
+  int pulse_last_output [0:PULSE_BLOCKS - 1];
+  int pulse_block_reads [0:PULSE_BLOCKS - 1];
+  longint pulse_beat_offset [0:255];
+  int pulse_read_first [0:15];
+  int pulse_read_last [0:15];
+  int pulse_cut_reads = 0;
+  int pulse_positions [$];
+
+  task automatic pulse_case();
+    int block;
+    int reads_ended;
+    restart_stream();
+    load_case("reset_pulse");
+    if (packet_count != 5 || packet_is_block[PULSE_WINDOW_PACKET] || !packet_is_block[PULSE_CUT_PACKET]
+        || !packet_is_block[PULSE_CLEAN_PACKET] || packet_is_block[PULSE_LATER_PACKET] || !packet_is_block[4]
+        || expected_errors != 0) begin
+      fatal("the reset_pulse case does not hold a window, two blocks, a reference packet and a block");
+    end
+
+    // Output beats and reads of each block
+    block = 0;
+    pulse_first_output[0] = 1;
+    pulse_cut_reads = 0;
+    pulse_read_first[0] = 1;
+    for (int beat = 1; beat <= output_count; beat++) begin
+      if (block == 0 && output_reads[beat] > 0) begin
+        for (int read = 0; read < output_reads[beat]; read++) begin
+          pulse_read_last[pulse_cut_reads] = beat;
+          pulse_cut_reads++;
+          pulse_read_first[pulse_cut_reads] = beat;
+        end
+      end
+      if (output_beats[beat][288]) begin
+        pulse_last_output[block] = beat;
+        block++;
+        if (block < PULSE_BLOCKS) begin
+          pulse_first_output[block] = beat + 1;
+        end
+      end
+    end
+    for (int index = 0; index < PULSE_BLOCKS; index++) begin
+      reads_ended = 0;
+      for (int beat = pulse_first_output[index]; beat <= pulse_last_output[index]; beat++) begin
+        reads_ended += output_reads[beat];
+      end
+      pulse_block_reads[index] = reads_ended;
+    end
+    if (block != PULSE_BLOCKS || pulse_cut_reads != 4 || pulse_last_output[0] > 255) begin
+      fatal($sformatf("the reset_pulse case gives %0d blocks and %0d reads in its first block", block, pulse_cut_reads));
+    end
+  endtask
+
+  // The cut block once without a reset, for the cycles of its beats
+  task automatic pulse_calibrate();
+    longint header_cycle;
+    pulse_case();
+    configure(case_init_state, case_quality_map);
+    restart_stream();
+    drive_packet_limit = PULSE_CLEAN_PACKET;
+    start_stream(0, READY_HIGH, 100);
+    wait_output_beat(pulse_last_output[0], "the cut block without a reset");
+    header_cycle = packet_accept_cycle[PULSE_CUT_PACKET];
+    for (int beat = 1; beat <= pulse_last_output[0]; beat++) begin
+      pulse_beat_offset[beat] = output_cycle[beat] - header_cycle;
+    end
+    $display("reset pulse: the cut block's beats leave %0d to %0d edges after its header, its reads end at %0d, %0d, %0d and %0d",
+             pulse_beat_offset[1], pulse_beat_offset[pulse_last_output[0]],
+             pulse_beat_offset[pulse_read_last[0]], pulse_beat_offset[pulse_read_last[1]],
+             pulse_beat_offset[pulse_read_last[2]], pulse_beat_offset[pulse_read_last[3]]);
+    wait_cycles(PULSE_COUNTER_DELAY);
+  endtask
+
+  task automatic wait_output_beat(input int beat, input string what);
+    longint start;
+    start = cycle;
+    while (receive_next <= beat) begin
+      @(negedge clk_core);
+      if (cycle - start > PULSE_TRAFFIC_LIMIT) begin
+        pulse_give_up(what);
+      end
+    end
+  endtask
+
+  // A core that stays busy takes nothing more, so the run ends here
+  task automatic pulse_give_up(input string what);
+    logic [31:0] status;
+    read_status(status);
+    error($sformatf("%s: not out within %0d cycles, %0d input beats of %0d taken, STATUS 0x%08h",
+                    what, PULSE_TRAFFIC_LIMIT, drive_next - 1, input_count, status));
+    finish_run();
+  endtask
+
+  function automatic void pulse_positions_early();
+    int last_end;
+    int first_beat;
+    bit wanted;
+    pulse_positions.delete();
+    last_end = int'(pulse_beat_offset[pulse_last_output[0]]) - PULSE_END_LEAD;
+    for (int position = 1; position < last_end; position++) begin
+      wanted = (position % PULSE_COARSE_STEP) == 1;
+      for (int read = 0; read < pulse_cut_reads - 1; read++) begin
+        first_beat = int'(pulse_beat_offset[pulse_read_first[read]]);
+        if (position >= first_beat - PULSE_READ_SPAN && position <= first_beat + PULSE_READ_SPAN
+            && (position - first_beat + PULSE_READ_SPAN) % PULSE_READ_STEP == 0) begin
+          wanted = 1;
+        end
+      end
+      if (wanted) begin
+        pulse_positions.push_back(position);
+      end
+    end
+  endfunction
+
+  function automatic void pulse_positions_end();
+    int last;
+    pulse_positions.delete();
+    last = int'(pulse_beat_offset[pulse_last_output[0]]);
+    for (int position = last - PULSE_END_LEAD; position <= last + PULSE_END_TAIL; position++) begin
+      pulse_positions.push_back(position);
+    end
+  endfunction
+
+  // One trial: the cut block, the pulse, and the traffic after it
+  // Beats on the first two edges after the pin falls are the cut block's own.
+  // A handshake on the third, where the top takes its reset, is discarded,
+  // and from the fourth on only the later traffic may leave.
+  task automatic pulse_trial(input int position, input bit later_traffic);
+    longint header_cycle;
+    longint start;
+    int cut_beats;
+    int block;
+    int errors_before;
+    logic [31:0] status;
+    errors_before = errors;
+    restart_stream();
+    receive_next = pulse_first_output[0];
+    receive_ignore = 1'b0;
+    drive_next = packet_first_beat[PULSE_CUT_PACKET];
+    drive_packet_limit = PULSE_CUT_PACKET + 1;
+    packet_accept_cycle[PULSE_CUT_PACKET] = -1;
+    start_stream(0, READY_HIGH, 100);
+    start = cycle;
+    while (packet_accept_cycle[PULSE_CUT_PACKET] < 0) begin
+      @(negedge clk_core);
+      if (cycle - start > PULSE_TRAFFIC_LIMIT) begin
+        pulse_give_up($sformatf("the cut block of the trial at %0d", position));
+      end
+    end
+    header_cycle = packet_accept_cycle[PULSE_CUT_PACKET];
+    while (cycle < header_cycle + position) begin
+      @(negedge clk_core);
+    end
+
+    @(posedge clk_core);
+    fork
+      begin
+        #(PULSE_FALL_NS);
+        rst_core_n = 1'b0;
+        drive_enable = 1'b0;
+        s_axis_tvalid = 1'b0;
+        #(PULSE_RISE_NS - PULSE_FALL_NS);
+        rst_core_n = 1'b1;
+      end
+    join_none
+    cut_beats = receive_next - pulse_first_output[0];
+    repeat (3) @(negedge clk_core);
+    receive_ignore = 1'b1;
+    @(negedge clk_core);
+    block = later_traffic ? 2 : 1;
+    receive_next = pulse_first_output[block];
+    receive_ignore = 1'b0;
+    repeat (PULSE_TRAFFIC_DELAY - 4) @(negedge clk_core);
+
+    if (later_traffic) begin
+      write_register(ADDRESS_QUALITY_MAP0, quality_word(case_later_quality_map, 0), 4'hF);
+      drive_next = packet_first_beat[PULSE_LATER_PACKET];
+      drive_packet_limit = ALL_PACKETS;
+    end else begin
+      drive_next = packet_first_beat[PULSE_CLEAN_PACKET];
+      drive_packet_limit = PULSE_CLEAN_PACKET + 1;
+    end
+    drive_enable = 1'b1;
+    wait_output_beat(pulse_last_output[block],
+                     $sformatf("traffic after the pulse at %0d (%0d beats of the cut block out before it)", position, cut_beats));
+
+    // Counters and status once the traffic has left
+    wait_cycles(PULSE_COUNTER_DELAY);
+    reg_cycle();
+    expect_register(ADDRESS_BLOCK_COUNT, 32'd1, $sformatf("BLOCK_COUNT after the pulse at %0d", position));
+    expect_register(ADDRESS_READ_COUNT, 32'(pulse_block_reads[block]), $sformatf("READ_COUNT after the pulse at %0d", position));
+    if (later_traffic) begin
+      expect_register(ADDRESS_REFERENCE_COUNT, 32'd1, $sformatf("REFERENCE_COUNT after the pulse at %0d", position));
+    end
+    read_status(status);
+    if (status != '0) begin
+      error($sformatf("STATUS is 0x%08h once the traffic after the pulse at %0d has left, expected 0", status, position));
+    end
+    if (later_traffic) begin
+      write_register(ADDRESS_QUALITY_MAP0, configured_quality0, 4'hF);
+    end
+    if (errors > errors_before) begin
+      $display("reset pulse at %0d edges after the header, with %0d beats of the cut block out before it: %0d errors",
+               position, cut_beats, errors - errors_before);
+    end
+  endtask
+
+  task automatic pulse_sweep(input bit later_traffic);
+    longint start;
+    if (period_ns <= PULSE_RISE_NS) begin
+      fatal($sformatf("a %0.3f ns clock period is too short for a pulse between two edges", period_ns));
+    end
+    start = cycle;
+    pulse_calibrate();
+    if (later_traffic) begin
+      pulse_positions_end();
+    end else begin
+      pulse_positions_early();
+    end
+    foreach (pulse_positions[index]) begin
+      pulse_trial(pulse_positions[index], later_traffic);
+    end
+    $display("reset pulse: %0d trials from %0d to %0d edges after the header, %0d cycles",
+             pulse_positions.size(), pulse_positions[0], pulse_positions[pulse_positions.size() - 1], cycle - start);
+  endtask
+
+  // Walk rate through the top
+  // Blocks of at most 64 feature words and at most EDITS_PER_BEAT edits a
+  // beat are sent in groups of four, one for each lane, with m_axis_tready
+  // low until every lane has decoded its block, so that the walk is fed from
+  // full feature buffers. Each block should then take its bound, the larger
+  // of the walk's need and its beat count on m_axis, plus the allowance.
+  // The allowance covers the fill and drain of the pipeline.
+  localparam int RATE_ALLOWANCE_CYCLES = 4;
+  localparam int RATE_DECODE_MARGIN = 32;
+  localparam int RATE_MAX_BLOCKS = 8;
+
+  logic [35:0] rate_record [0:RATE_MAX_BLOCKS];
+
+  task automatic walk_rate_sequence();
+    logic [31:0] blocks_before;
+    logic [31:0] reads_before;
+    logic [31:0] errors_before;
+    logic [31:0] references_before;
+    int first_output [0:RATE_MAX_BLOCKS - 1];
+    int last_output [0:RATE_MAX_BLOCKS - 1];
+    int block;
+    int last_block;
+    int need;
+    int beats;
+    int bound;
+    longint taken;
+    longint decoded;
+    int gap;
+    blocks_before = expected_blocks;
+    reads_before = expected_reads;
+    errors_before = expected_errors;
+    references_before = expected_references;
+    restart_stream();
+    load_case("walk_rate");
+    if (!file_exists("tests/cases/top_walk_rate_blocks.memh")) begin
+      fatal("case walk_rate is incomplete");
+    end
+    $readmemh("tests/cases/top_walk_rate_blocks.memh", rate_record);
+    if (int'(rate_record[0]) != case_blocks || case_blocks > RATE_MAX_BLOCKS) begin
+      fatal($sformatf("case walk_rate has %0d block records for %0d blocks", int'(rate_record[0]), case_blocks));
+    end
+    expected_blocks += blocks_before;
+    expected_reads += reads_before;
+    expected_errors += errors_before;
+    expected_references += references_before;
+
+    block = 0;
+    for (int beat = 1; beat <= output_count; beat++) begin
+      if (beat == 1 || output_beats[beat - 1][288]) begin
+        first_output[block] = beat;
+      end
+      if (output_beats[beat][288]) begin
+        last_output[block] = beat;
+        block++;
+      end
+    end
+
+    configure(case_init_state, case_quality_map);
+    restart_stream();
+    for (int first_block = 0; first_block < case_blocks; first_block += 4) begin
+      last_block = first_block + 4 < case_blocks ? first_block + 4 : case_blocks;
+      drive_packet_limit = block_packet(last_block);
+      start_stream(0, READY_LOW, 0);
+      wait_packets_accepted(drive_packet_limit);
+      decoded = 0;
+      for (int index = first_block; index < last_block; index++) begin
+        longint done;
+        done = packet_accept_cycle[block_packet(index)] + longint'(rate_record[index + 1][19:0]) + RATE_DECODE_MARGIN;
+        decoded = done > decoded ? done : decoded;
+      end
+      while (cycle < decoded) begin
+        @(negedge clk_core);
+      end
+      ready_mode = READY_HIGH;
+      while (blocks_received < last_block) begin
+        @(negedge clk_core);
+      end
+    end
+
+    gap = 0;
+    for (int index = 0; index < case_blocks; index++) begin
+      need = int'(rate_record[index + 1][35:20]);
+      beats = last_output[index] - first_output[index] + 1;
+      bound = need > beats ? need : beats;
+      taken = output_cycle[last_output[index]] - output_cycle[first_output[index]] + 1;
+      $display("walk rate: block %0d taken %0d cycles, need %0d, beats %0d", index, taken, need, beats);
+      if (taken - bound - RATE_ALLOWANCE_CYCLES > gap) begin
+        gap = int'(taken - bound - RATE_ALLOWANCE_CYCLES);
+      end
+    end
+    $display("FIGURE top_walk_gap_cycles %0d", gap);
+    if (gap > 0) begin
+      error($sformatf("a walk-bound block took %0d cycles more than its bound and the allowance of %0d",
+                      gap, RATE_ALLOWANCE_CYCLES));
+    end
   endtask
 
   // Run selection

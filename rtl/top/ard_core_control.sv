@@ -47,32 +47,12 @@ module ard_core_control (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane_busy <= 4'b0000;
+      lane_error <= 4'b0000;
       walk_busy <= 1'b0;
     end else begin
       lane_busy <= lane_stat_busy;
-      walk_busy <= walk_stat_busy;
-    end
-  end
-
-  // The lanes take the core reset two edges after this domain, so after a
-  // reset of two edges a lane can still report an error of a discarded block
-  // at the first edge out of reset. The lane error register therefore leaves
-  // its reset one edge late, when the lanes' own error flops are cleared.
-  logic lanes_reset_done;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      lanes_reset_done <= 1'b0;
-    end else begin
-      lanes_reset_done <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!lanes_reset_done) begin
-      lane_error <= 4'b0000;
-    end else begin
       lane_error <= lane_stat_error;
+      walk_busy <= walk_stat_busy;
     end
   end
 

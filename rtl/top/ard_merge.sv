@@ -1,8 +1,9 @@
 // Feature merge. Each lane's feature words are registered and buffered, and
 // blocks are taken in stream order, block k from lane k mod 4 up to its
 // end-of-block word. The words of one beat are grouped into one transfer on
-// the walk's wide feat_ port, which leaves once the read's edit count or the
-// next edit shows that the beat is complete.
+// the walk's wide feat_ port. The transfer is formed beside the walk link
+// register, so an edit that closes it is taken in the same cycle and opens the
+// next, and the merge takes one word a cycle.
 module ard_merge #(
   parameter int EDITS_PER_BEAT = 4
 ) (
@@ -26,22 +27,22 @@ module ard_merge #(
   // Every kind of feature word is 0 below bit 28, so only bits [63:28] are kept
   localparam int KEPT = 36;
 
-  // Ready is high only while six more words fit: the word on the port as the
-  // ready is set, four that a lane with the longest ready latency of four
-  // cycles sends under earlier readies, and one under this one. Six entries
-  // give half a word a cycle from a lane with a backlog.
-  localparam int BUFFER_DEPTH = 6;
-  localparam int READY_LEVEL = BUFFER_DEPTH - 6;
+  // A lane may send L + 2 = 5 more words after the occupancy that kept ready
+  // high (ready latency L = 3). Ready stays high up to five, so that the lane
+  // never waits on a drained buffer, and five more fit.
+  localparam int BUFFER_DEPTH = 10;
+  localparam int READY_LEVEL = 5;
+  localparam int COUNT_WIDTH = $clog2(BUFFER_DEPTH + 1);
 
   // Lane inputs and buffers
   logic [3:0]      input_valid;
   logic [KEPT-1:0] input_data [4];
   logic [KEPT-1:0] buffer_head [4];
-  logic [2:0]      buffer_count [4];
+  logic [COUNT_WIDTH-1:0] buffer_count [4];
   logic [3:0]      buffer_pop;
 
   for (genvar lane_index = 0; lane_index < 4; lane_index++) begin : g_lane
-    logic [3:0] occupancy;
+    logic [COUNT_WIDTH-1:0] occupancy;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -66,13 +67,13 @@ module ard_merge #(
       .count     (buffer_count[lane_index])
     );
 
-    assign occupancy = 4'(buffer_count[lane_index]) + 4'(input_valid[lane_index]) - 4'(buffer_pop[lane_index]);
+    assign occupancy = buffer_count[lane_index] + COUNT_WIDTH'(input_valid[lane_index]) - COUNT_WIDTH'(buffer_pop[lane_index]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         lane_feat_ready[lane_index] <= 1'b0;
       end else begin
-        lane_feat_ready[lane_index] <= occupancy <= 4'(READY_LEVEL);
+        lane_feat_ready[lane_index] <= occupancy <= COUNT_WIDTH'(READY_LEVEL);
       end
     end
   end
@@ -88,7 +89,7 @@ module ard_merge #(
   logic            is_header;
   logic            is_end;
 
-  assign head_load = (buffer_count[lane] != 3'd0) & (!head_valid | (consume & !is_end));
+  assign head_load = (buffer_count[lane] != '0) & (!head_valid | (consume & !is_end));
   assign buffer_pop = head_load ? 4'b0001 << lane : 4'b0000;
 
   always_ff @(posedge clk) begin
@@ -123,46 +124,55 @@ module ard_merge #(
   assign is_header = head_word[62] & !head_word[63];
   assign is_end = head_word[62] & head_word[63];
 
-  // Grouping state. The walk link register itself collects the transfer and
-  // shows it, with walk_feat_valid, for one cycle.
+  // Transfer being formed
   logic                        walk_ready;
   logic [6:0]                  remaining;
-  logic                        pending_header;
-  logic [EDIT_COUNT_WIDTH-1:0] pending_edits;
-  logic [3:0]                  pending_beat;
-  logic [EDIT_COUNT_WIDTH:0]   next_slot;
-  logic [EDIT_COUNT_WIDTH:0]   slot_edits;
+  logic                        form_header;
+  logic [EDIT_COUNT_WIDTH-1:0] form_edits;
+  logic [3:0]                  form_beat;
+  logic                        form_closed;
+  logic [KEPT-1:0]             form_data [SLOTS];
+  logic [KEPT-1:0]             slot_data [SLOTS];
   logic [3:0]                  edit_beat;
   logic                        no_edits;
-  logic                        beat_change;
-  logic                        close_first;
   logic                        last_edit;
-  logic                        emit_alone;
-  logic                        emit_with;
-  logic                        emit;
-  logic                        go;
-  logic [KEPT-1:0]             slot_data [SLOTS];
+  logic                        beat_change;
+  logic                        close;
+  logic                        alone;
+  logic                        finish;
+  logic                        opens;
+  logic                        head_sends;
+  logic                        send;
+  logic                        send_alone;
+  logic [EDIT_COUNT_WIDTH:0]   next_slot;
+  logic [EDIT_COUNT_WIDTH:0]   send_edits;
 
   assign edit_beat = head_word[61:58];
   assign no_edits = head_word[37:31] == 7'd0;
-  assign next_slot = pending_edits + 1'b1;
-  assign beat_change = (pending_edits != '0) & (edit_beat != pending_beat);
   assign last_edit = remaining == 7'd1;
+  assign next_slot = form_edits + 1'b1;
+  assign beat_change = (form_edits != '0) & (edit_beat != form_beat);
 
-  // An edit of another beat, or one past a full transfer, first sends the
-  // edits held so far and is taken in the next cycle.
-  assign close_first = is_edit & (beat_change | (pending_edits == EDIT_COUNT_WIDTH'(EDITS_PER_BEAT)));
-  assign emit_alone = (is_header & no_edits) | is_end;
-  assign emit_with = is_edit & !close_first & last_edit;
-  assign emit = emit_alone | close_first | emit_with;
+  // An edit of another beat, or one past a full transfer, sends the formed
+  // transfer and opens the next. A header without edits and the end word go
+  // alone, and a read's last edit sends the transfer with itself in it.
+  assign close = is_edit & (beat_change | (form_edits == EDIT_COUNT_WIDTH'(EDITS_PER_BEAT)));
+  assign alone = (is_header & no_edits) | is_end;
+  assign finish = is_edit & !close & last_edit;
+  assign opens = is_header & !no_edits;
+  assign head_sends = alone | close | finish;
 
-  assign go = head_valid & (!emit | walk_ready);
-  assign consume = go & !close_first;
+  // A closed transfer leaves first, and only a header that opens the next
+  // transfer is taken beside it
+  assign send = form_closed ? walk_ready : head_valid & head_sends & walk_ready;
+  assign consume = head_valid & (form_closed ? walk_ready & opens : !head_sends | walk_ready);
+  assign send_alone = !form_closed & alone;
+  assign send_edits = send_alone ? '0 : {1'b0, form_edits} + (EDIT_COUNT_WIDTH+1)'(!form_closed & finish);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       remaining <= '0;
-    end else if (go && is_header) begin
+    end else if (consume && is_header) begin
       remaining <= head_word[37:31];
     end else if (consume && is_edit) begin
       remaining <= remaining - 7'd1;
@@ -171,59 +181,84 @@ module ard_merge #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pending_header <= 1'b0;
-      pending_edits <= '0;
-      pending_beat <= '0;
-    end else if (go && emit) begin
-      pending_header <= 1'b0;
-      pending_edits <= '0;
-    end else if (go && is_header) begin
-      pending_header <= 1'b1;
-    end else if (go) begin
-      pending_edits <= next_slot[EDIT_COUNT_WIDTH-1:0];
-      pending_beat <= edit_beat;
+      form_header <= 1'b0;
+      form_edits <= '0;
+      form_beat <= '0;
+      form_closed <= 1'b0;
+    end else if (form_closed) begin
+      if (send) begin
+        form_header <= consume;
+        form_edits <= '0;
+        form_closed <= 1'b0;
+      end
+    end else if (consume) begin
+      if (opens) begin
+        form_header <= 1'b1;
+      end else if (close) begin
+        form_header <= 1'b0;
+        form_edits <= EDIT_COUNT_WIDTH'(1);
+        form_beat <= edit_beat;
+        form_closed <= last_edit;
+      end else if (finish) begin
+        form_header <= 1'b0;
+        form_edits <= '0;
+      end else if (is_edit) begin
+        form_edits <= next_slot[EDIT_COUNT_WIDTH-1:0];
+        form_beat <= edit_beat;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      form_data[0] <= '0;
+    end else if (consume && opens) begin
+      form_data[0] <= head;
+    end
+  end
+
+  for (genvar slot = 1; slot < SLOTS; slot++) begin : g_form
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        form_data[slot] <= '0;
+      end else if (consume && !form_closed && is_edit && (close ? slot == 1 : !finish && next_slot == slot)) begin
+        form_data[slot] <= head;
+      end
     end
   end
 
   // Walk link
-  assign slot_edits = (is_edit & !close_first) ? next_slot : {1'b0, pending_edits};
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_ready <= 1'b0;
       walk_feat_valid <= 1'b0;
       walk_feat_beat_end <= 1'b0;
-      walk_feat_slot_valid[0] <= 1'b0;
+      walk_feat_slot_valid <= '0;
     end else begin
       walk_ready <= walk_feat_ready;
-      walk_feat_valid <= go & emit;
-      walk_feat_beat_end <= emit_with | (close_first & beat_change);
-      walk_feat_slot_valid[0] <= pending_header | !is_edit;
+      walk_feat_valid <= send;
+      walk_feat_beat_end <= form_closed | finish | (close & beat_change);
+      walk_feat_slot_valid[0] <= send_alone | form_header;
+      for (int slot = 1; slot < SLOTS; slot++) begin
+        walk_feat_slot_valid[slot] <= send_edits >= (EDIT_COUNT_WIDTH+1)'(slot);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_data[0] <= '0;
-    end else if (go && !is_edit) begin
-      slot_data[0] <= head;
+    end else if (send) begin
+      slot_data[0] <= send_alone ? head : form_data[0];
     end
   end
 
   for (genvar slot = 1; slot < SLOTS; slot++) begin : g_slot
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        walk_feat_slot_valid[slot] <= 1'b0;
-      end else begin
-        walk_feat_slot_valid[slot] <= slot_edits >= slot;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
         slot_data[slot] <= '0;
-      end else if (consume && is_edit && next_slot == slot) begin
-        slot_data[slot] <= head;
+      end else if (send) begin
+        slot_data[slot] <= !form_closed && finish && next_slot == slot ? head : form_data[slot];
       end
     end
   end

@@ -1,8 +1,9 @@
 // Output packer. Each read leaves on m_axis as its 8-byte header and then one
-// byte a base, back to back across 256-bit beats. A step rotates one piece (a
-// read header or a beat's bases) to the fill level of the output word and
-// merges it in; a full word is held until the next piece shows whether it is
-// the block's last beat.
+// byte a base, back to back across 256-bit beats. A step shifts one piece (a
+// first beat's header and bases, or a later beat's bases) to the end of the
+// pending bytes, and a full beat leaves from their front in the same cycle.
+// The last 32 pending bytes wait until the next piece shows whether they end
+// the block.
 module ard_packer (
   input  logic         clk,
   input  logic         reset_n,
@@ -29,9 +30,12 @@ module ard_packer (
   output logic         idle
 );
 
-  // Ready is high only while six more beats fit, as in the merge's buffers
-  localparam int BUFFER_DEPTH = 6;
-  localparam int READY_LEVEL = BUFFER_DEPTH - 6;
+  // The walk may send L + 2 = 4 more beats after the occupancy that kept ready
+  // high (ready latency L = 2). Ready stays high up to four, so that the walk
+  // never waits on a drained buffer, and four more fit.
+  localparam int BUFFER_DEPTH = 8;
+  localparam int READY_LEVEL = 4;
+  localparam int COUNT_WIDTH = $clog2(BUFFER_DEPTH + 1);
 
   // A read header is 0 below bit 28, so only bits [63:28] are kept
   localparam int HEADER_KEPT = 36;
@@ -78,9 +82,10 @@ module ard_packer (
   logic       packer_clock;
   logic       clock_enable;
   logic       skid_valid;
-  logic [2:0] buffer_count;
+  logic [COUNT_WIDTH-1:0] buffer_count;
+  logic       draining;
 
-  assign clock_enable = !reset_n | input_valid | (buffer_count != 3'd0) | m_axis_tvalid | skid_valid;
+  assign clock_enable = !reset_n | input_valid | (buffer_count != '0) | draining | m_axis_tvalid | skid_valid;
   assign idle = !clock_enable;
 
   ard_clock_gate u_clock_gate (
@@ -100,7 +105,7 @@ module ard_packer (
   logic [HEADER_KEPT-1:0] entry_header;
   logic [255:0]           entry_data;
   logic                   pop;
-  logic [3:0]             occupancy;
+  logic [COUNT_WIDTH-1:0] occupancy;
 
   ard_fifo #(
     .WIDTH (ENTRY_WIDTH),
@@ -115,107 +120,94 @@ module ard_packer (
     .count     (buffer_count)
   );
 
-  assign entry_valid = buffer_count != 3'd0;
+  assign entry_valid = buffer_count != '0;
   assign {entry_block_end, entry_last, entry_first, entry_count, entry_header, entry_data} = entry;
-  assign occupancy = 4'(buffer_count) + 4'(input_valid) - 4'(pop);
+  assign occupancy = buffer_count + COUNT_WIDTH'(input_valid) - COUNT_WIDTH'(pop);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       beat_ready <= 1'b0;
     end else begin
-      beat_ready <= occupancy <= 4'(READY_LEVEL);
+      beat_ready <= occupancy <= COUNT_WIDTH'(READY_LEVEL);
     end
   end
 
-  // Piece of this step: a first beat gives its read header, then its bases
-  logic         header_done;
-  logic         header_step;
-  logic         final_step;
-  logic [255:0] piece;
+  // Piece of this step: a first beat brings its read header ahead of its bases
+  logic [319:0] piece;
   logic [5:0]   piece_bytes;
-  logic         read_end;
 
-  assign header_step = entry_first & !header_done;
-  assign final_step = !header_step | (entry_count == 6'd0);
-  assign piece = header_step ? {192'h0, entry_header, (64-HEADER_KEPT)'(0)} : entry_data;
-  assign piece_bytes = header_step ? 6'd8 : entry_count;
-  assign read_end = entry_last & final_step;
+  assign piece = entry_first ? {entry_data, entry_header, (64-HEADER_KEPT)'(0)} : {64'h0, entry_data};
+  assign piece_bytes = entry_first ? entry_count + 6'd8 : entry_count;
 
-  // Output word being filled; fill reaches 32 when the word is held full
-  logic [255:0] word;
-  logic [5:0]   fill;
-  logic [2:0]   word_reads;
-  logic         full;
-  logic [4:0]   offset;
-  logic [5:0]   total;
-  logic         overflow;
-  logic [255:0] rotation [6];
-  logic [255:0] low_word;
-  logic [255:0] carry_word;
-  logic [31:0]  fill_mask;
-
-  assign full = fill[5];
-  assign offset = fill[4:0];
-  assign total = 6'(offset) + piece_bytes;
-  assign overflow = total > 6'd32;
-
-  assign rotation[0] = piece;
-  for (genvar stage = 0; stage < 5; stage++) begin : g_rotate
-    localparam int SHIFT = 8 << stage;
-    assign rotation[stage+1] = offset[stage] ? {rotation[stage][255-SHIFT:0], rotation[stage][255:256-SHIFT]} : rotation[stage];
-  end
-
-  for (genvar index = 0; index < 32; index++) begin : g_merge
-    logic below;
-    assign below = 6'(index) < {1'b0, offset};
-    assign low_word[8*index +: 8] = below ? word[8*index +: 8] : rotation[5][8*index +: 8];
-    assign carry_word[8*index +: 8] = below ? rotation[5][8*index +: 8] : 8'h00;
-    assign fill_mask[index] = 6'(index) < fill;
-  end
-
-  // Step and its output beat
+  // Pending bytes from byte 0, at most 72, and the read ends in each of their
+  // three beats. Bytes past the fill are 0, so a piece is merged with an OR.
+  logic [575:0] pending;
+  logic [6:0]   fill;
+  logic [8:0]   pending_reads;
+  logic [8:0]   moved_reads;
   logic         slice_ready;
+  logic         hold;
+  logic         last;
+  logic         shift_down;
   logic         emit;
+  logic         append;
   logic         step;
-  logic [255:0] out_data;
-  logic [31:0]  out_keep;
+  logic [6:0]   base_fill;
+  logic [575:0] base;
+  logic [575:0] shifted;
+  logic [6:0]   end_byte;
+  logic [1:0]   end_beat;
 
   assign slice_ready = !skid_valid;
-  assign emit = entry_block_end | full | overflow;
-  assign step = entry_valid & (!emit | slice_ready);
-  assign pop = step & final_step;
-  assign out_data = overflow ? low_word : word;
-  assign out_keep = entry_block_end ? fill_mask : 32'hFFFF_FFFF;
+  assign hold = fill <= 7'd32;
+  assign draining = !hold;
+  assign last = hold & entry_valid & entry_block_end;
+  assign shift_down = slice_ready & !hold;
+  assign emit = shift_down | slice_ready & last;
+  assign base_fill = shift_down ? fill - 7'd32 : fill;
+  assign base = shift_down ? {256'h0, pending[575:256]} : pending;
+  assign moved_reads = shift_down ? {3'd0, pending_reads[8:3]} : pending_reads;
+  assign append = entry_valid & !entry_block_end & (base_fill <= 7'd32);
+  assign step = append | last & emit;
+  assign pop = step;
+  // The shift is at most 32 bytes, so its last stage moves exactly 32
+  logic [575:0] shift_stage [7];
 
-  always_ff @(posedge packer_clock) begin
-    if (!reset_n) begin
-      header_done <= 1'b0;
-    end else if (step) begin
-      header_done <= !final_step;
-    end
+  assign shift_stage[0] = {256'h0, piece};
+  for (genvar stage = 0; stage < 6; stage++) begin : g_shift
+    assign shift_stage[stage+1] = base_fill[stage] ? shift_stage[stage] << (8 << stage) : shift_stage[stage];
   end
+  assign shifted = shift_stage[6];
+  assign end_byte = base_fill + 7'(piece_bytes) - 7'd1;
+  assign end_beat = end_byte[6:5];
 
   always_ff @(posedge packer_clock) begin
-    if (!reset_n) begin
-      word <= '0;
+    if (!reset_n || last && emit) begin
+      pending <= '0;
       fill <= '0;
-      word_reads <= '0;
-    end else if (step) begin
-      if (entry_block_end) begin
-        word <= '0;
-        fill <= '0;
-        word_reads <= '0;
-      end else if (overflow) begin
-        word <= carry_word;
-        fill <= total - 6'd32;
-        word_reads <= 3'(read_end);
-      end else begin
-        word <= low_word;
-        fill <= total;
-        word_reads <= (full ? 3'd0 : word_reads) + 3'(read_end);
+      pending_reads <= '0;
+    end else begin
+      pending <= append ? base | shifted : base;
+      fill <= append ? base_fill + 7'(piece_bytes) : base_fill;
+      for (int beat = 0; beat < 3; beat++) begin
+        pending_reads[3*beat +: 3] <= moved_reads[3*beat +: 3] + 3'(append && entry_last && end_beat == 2'(beat));
       end
     end
   end
+
+  // Step and its output beat
+  logic         push;
+  logic [255:0] out_data;
+  logic [31:0]  out_keep;
+  logic [2:0]   word_reads;
+
+  for (genvar index = 0; index < 32; index++) begin : g_keep
+    assign out_keep[index] = !last | 7'(index) < fill;
+  end
+
+  assign push = emit;
+  assign out_data = pending[255:0];
+  assign word_reads = pending_reads[2:0];
 
   // Output slice; m_axis_tready drives its enables
   logic         out_load;
@@ -224,9 +216,7 @@ module ard_packer (
   logic         skid_last;
   logic [2:0]   skid_reads;
   logic [2:0]   m_axis_reads;
-  logic         push;
 
-  assign push = step & emit;
   assign out_load = !m_axis_tvalid | m_axis_tready;
 
   always_ff @(posedge packer_clock) begin
@@ -240,7 +230,7 @@ module ard_packer (
       m_axis_tvalid <= skid_valid | push;
       m_axis_tdata <= skid_valid ? skid_data : out_data;
       m_axis_tkeep <= skid_valid ? skid_keep : out_keep;
-      m_axis_tlast <= skid_valid ? skid_last : entry_block_end;
+      m_axis_tlast <= skid_valid ? skid_last : last;
       m_axis_reads <= skid_valid ? skid_reads : word_reads;
     end
   end
@@ -266,7 +256,7 @@ module ard_packer (
     end else if (!skid_valid) begin
       skid_data <= out_data;
       skid_keep <= out_keep;
-      skid_last <= entry_block_end;
+      skid_last <= last;
       skid_reads <= word_reads;
     end
   end

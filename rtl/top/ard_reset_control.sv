@@ -31,9 +31,11 @@ module ard_reset_control (
   );
 
   // Two plain stages, so that each distributed reset is also asserted on an edge
+  logic core_held_n;
+
   always_ff @(posedge clk_core) begin
     core_stage_n <= core_synced_n;
-    core_reset_n <= core_stage_n;
+    core_held_n <= core_stage_n;
   end
 
   always_ff @(posedge clk_reg) begin
@@ -42,9 +44,19 @@ module ard_reset_control (
   end
 
   // Partition resets, re-timed once more inside each partition
+  logic partition_feed_n;
+  logic partition_held_n;
+
   always_ff @(posedge clk_core) begin
-    lane_reset_n <= {4{core_reset_n}};
-    walk_reset_n <= core_reset_n;
+    partition_feed_n <= core_held_n;
+    partition_held_n <= partition_feed_n;
+    lane_reset_n <= {4{core_held_n}};
+    walk_reset_n <= core_held_n;
   end
+
+  // The partitions take the reset two edges after the top. The top's logic is
+  // held until they leave it too, so that for a pulse of any width no word
+  // crosses a boundary while either side is in reset.
+  assign core_reset_n = core_held_n & partition_feed_n & partition_held_n;
 
 endmodule
