@@ -46,7 +46,7 @@ check-flat-timing-placed:
 .PHONY: checks-bad bad-four-state bad-scan-open bad-scan-length bad-measure-slvt bad-measure-channel bad-flat-timing
 .PHONY: bad-flat-hold bad-flat-scan
 checks-bad: bad-four-state bad-scan-open bad-scan-length bad-measure-slvt bad-measure-channel bad-flat-timing \
-	bad-flat-hold bad-flat-scan
+	bad-flat-hold bad-flat-scan bad-mutant-proofs
 
 # RTL whose s_axil_rvalid keeps its value through reset
 bad-four-state:
@@ -138,3 +138,17 @@ bad-flat-scan:
 	! FLAT_CONSTRAINTS=$(BAD)/flat_scan scripts/flat_timing.sh build $(BAD)/flat_scan/out >$(BAD)/flat_scan.log
 	cat $(BAD)/flat_scan.log
 	grep -q '^func *slow *scan_in reaches .*held by SE = 0' $(BAD)/flat_scan.log
+
+# Proofs that two survivors of sign-off's mutants check change no output, and
+# the same proofs on changes that do reach an output
+.PHONY: check-mutant-proofs bad-mutant-proofs
+
+check-mutant-proofs:
+	scripts/mutant_proofs/run.sh
+
+bad-mutant-proofs:
+	mkdir -p $(BAD)
+	! scripts/mutant_proofs/run.sh --bad >$(BAD)/mutant_proofs.log
+	cat $(BAD)/mutant_proofs.log
+	grep -q '^MUTANT PROOF FAIL ard_fifo.sv:24 .*(bit_30 FAIL,' $(BAD)/mutant_proofs.log
+	grep -q '^MUTANT PROOF FAIL ard_core_control.sv:48 .*(error_count FAIL,' $(BAD)/mutant_proofs.log

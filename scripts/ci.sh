@@ -35,6 +35,9 @@ signoff_step() {
 # and the top's synthesis, each followed by the checks that read it
 step model python3 -m unittest tests/test_model.py &
 
+# Proofs of two mutants that sign-off's mutants check leaves undecided at the top
+step mutant_proofs scripts/mutant_proofs/run.sh "$out/mutant_proofs" &
+
 # The walk's mutants take longest, so it gets the most threads
 declare -A function_cores=([ard_lane]=3 [ard_walk]=5 [koshi_ard]=3)
 for level in ard_lane ard_walk koshi_ard; do
@@ -73,7 +76,7 @@ wait
 # Results in a fixed order; a check that never ran counts as failed
 passed=0
 failed=0
-for name in model function_ard_lane function_ard_walk function_koshi_ard lane_place walk_place lane_floorplan \
+for name in model mutant_proofs function_ard_lane function_ard_walk function_koshi_ard lane_place walk_place lane_floorplan \
     lane_scan_chains lane_scan_shift lane_floorplan_bad_input early_ard_lane early_ard_walk top_synth early_koshi_ard; do
   if [ "$(cat "$out/$name.status" 2>/dev/null)" = 0 ]; then
     echo "PASS $name"
