@@ -1095,8 +1095,9 @@ if { $wires > 0 || [dict size $touched] > 0 || $unwired > 0 } {
 # the named nets again. The top's first round in the fourth clean run stopped on an M2 spacing marker
 # between net9108 and u_lane3's edge, whose M2 obstruction ends between two M3 tracks; on that
 # round's unclean database, strips of 0.04 um and a new route of net9108 ended with no violation in
-# 9 minutes, with new global-route guides for the net; this try, on the old guides, did not clear
-# it on the same round (runs/revision.rst). The strips are taken out again before the database is written.
+# 9 minutes once the global router had given the net new guides, and not on its old guides
+# (runs/revision.rst), so this try routes the named nets globally again before the detailed route.
+# The strips are taken out again before the database is written.
 set edge_strips {}
 set max_retries [expr {[env_var_exists_and_non_empty REVISION_EDGE_STRIP] ? 3 : 2}]
 set retries 0
@@ -1157,12 +1158,18 @@ while { [detailed_route_num_drvs] > 0 && $retries < $max_retries } {
     }
   }
   set cleared 0
+  if { $retries == 3 } {
+    global_route -start_incremental
+  }
   foreach name [dict keys $marked] {
     set net [$block findNet $name]
     if { $net ne "NULL" && ![$net isSpecial] && ![dict exists $clock_db_nets $name] && [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
+  }
+  if { $retries == 3 } {
+    global_route -end_incremental
   }
   utl::warn FLW 837 "Revision: [detailed_route_num_drvs] routing violations left; $undone edits undone and $cleared nets routed again (try $retries)."
   if { $cleared == 0 } {
