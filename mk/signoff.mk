@@ -76,7 +76,7 @@ signoff:
 	$(MAKE) -j8 -k $(addprefix signed-,$(LEVELS)) $(addprefix signed-rev-,$(LEVELS)) || status=1; \
 	start=$$(date +%s); \
 	checks=0; \
-	$(MAKE) -j4 -k checks check-flat-timing checks-rev check-flat-timing-rev || checks=1; \
+	$(MAKE) -j4 -k checks check-flat-timing checks-rev check-flat-timing-rev check-mutant-proofs || checks=1; \
 	printf '%s\t%s\t%s\t%s\n' 'own checks' $$start $$(date +%s) $$checks >>$(STAGE_TIMES); \
 	[ $$checks = 0 ] || status=1; \
 	scripts/stage_times.sh $(BUILD) >$(BUILD)/stage_times.txt; \

@@ -455,3 +455,12 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 1 (router, round 1)
      - 
      - revision.rst ("Fourth clean run")
+   * - koshi_ard L, mended RTL at b31c1a5
+     - the top laid out again on the rebuilt partitions (identical to the fourth clean run's), after its three-step ECO: every sign-off check passes but size (31,566 own cells against 30,000) and mutants (24 of 30), both listed; own checks pass but the clk_reg offset at SS (+32 ps, bar 30)
+     - +24.6
+     - 0
+     - +1.27
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 5,916.8
+     - koshi_ard_mend.rst

@@ -57,26 +57,27 @@ ard_walk_rev,setup_slack_ns,0.159979
 ard_walk_rev,synth_cells,31103
 ard_walk_rev,timed_endpoints,19225
 ard_walk_rev,wire_length_um,221223
-koshi_ard,bench_above_bound_bases_per_cycle,0.7164
-koshi_ard,bench_above_bound_cycles,55123
-koshi_ard,bench_cycles,10357
-koshi_ard,bench_throughput_bases_per_cycle,3.5898
-koshi_ard,bench_workload_cycles,9337
-koshi_ard,bench_workload_end_ns,11348.5
+koshi_ard,bench_above_bound_bases_per_cycle,0.7272
+koshi_ard,bench_above_bound_cycles,54301
+koshi_ard,bench_cycles,10141
+koshi_ard,bench_throughput_bases_per_cycle,3.6596
+koshi_ard,bench_top_walk_gap_cycles,0
+koshi_ard,bench_workload_cycles,9159
+koshi_ard,bench_workload_end_ns,11150.6
 koshi_ard,bench_workload_start_ns,966.884
-koshi_ard,cell_area_um2,4695.81
+koshi_ard,cell_area_um2,5916.83
 koshi_ard,core_area_um2,42939.6
 koshi_ard,die_area_um2,44749.7
 koshi_ard,excepted_endpoints,36
 koshi_ard,exceptions,6
-koshi_ard,hold_slack_ns,0.001384
+koshi_ard,hold_slack_ns,0.001269
 koshi_ard,max_delays_ns,1.111
 koshi_ard,period_ns,1.111
-koshi_ard,power_mw,132.23
-koshi_ard,setup_slack_ns,0.013726
-koshi_ard,synth_cells,28371
-koshi_ard,timed_endpoints,28377
-koshi_ard,wire_length_um,245614
+koshi_ard,power_mw,134.136
+koshi_ard,setup_slack_ns,0.024589
+koshi_ard,synth_cells,37713
+koshi_ard,timed_endpoints,37012
+koshi_ard,wire_length_um,310851
 koshi_ard_rev,bench_above_bound_bases_per_cycle,0.7164
 koshi_ard_rev,bench_above_bound_cycles,55123
 koshi_ard_rev,bench_cycles,10357

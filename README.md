@@ -2,46 +2,50 @@
 
 koshi-ard is the aligned-read decoder of a genomic storage card controller. Compressed blocks and reference data arrive on a 128-bit AXI4-Stream. Four lanes decode the blocks with the MQ binary arithmetic decoder of JPEG 2000 into feature words, a reference walk copies each read's span out of a 32,768-base window and applies its edits, and the reads leave as bases with qualities on a 256-bit AXI4-Stream. Registers sit on a 32-bit AXI4-Lite port. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts as three levels: the lane (`ard_lane`, placed four times), the reference walk (`ard_walk`) and the top (`koshi_ard`), 134.4 x 333.1 um with 16 SRAM macros.
 
-<img src="runs/koshi_ard_routed_clean.png" alt="The routed top of the clean run: four lanes on the west edge, the walk on the east, the packer in the north strip" width="160">
+<img src="runs/koshi_ard_routed_mend.png" alt="The routed top at b31c1a5: four lanes on the west edge, the walk on the east, the packer in the north strip" width="160">
 
-The base revision (standard SKU) is signed off: one `make signoff` from a clean checkout (a fresh clone at 3802720 with an empty build folder; its one local change made every sign-off the plain run of 2ea8ee1) built every level from synthesis in 3.7 hours and gave SIGNOFF PASS at the lane, the walk and the top, the top on its first sign-off, and flat timing, the scan shift simulation, the four-state simulation and the level measures all passed on its databases (runs/make_signoff.rst, "Fourth clean run"). Its databases are identical to those of the first clean run at c36b094, so the base figures below stand for both.
+The base revision (standard SKU) is built from the RTL of b31c1a5, which holds the top's core logic in reset until the partitions leave it and lets the top's links carry the walk's full rate (runs/koshi_ard_mend.rst). The partitions' RTL did not change, and their rebuilt databases repeat their earlier sign-off exactly: SIGNOFF PASS at the lane and at the walk. The top was laid out again, and sign-off passes every check of it but two, which are listed as open: its own cells (31,566) exceed 1.5 times the locked planned size of 20,000, below which the top has not been since its first synthesis, and its mutants check catches 24 of 30 where sign-off could not decide its six survivors, each of which changes no port value (two of them proved). Flat timing, the scan shift simulation and the four-state simulation pass on the new databases, and the level measures pass but for one figure: the top's `clk_reg` arrives 32 ps after `clk_core` at its port registers at SS, 2 ps over the project's 30 ps bar.
 
-The hold and transition revision (long-life SKU) is a scripted ECO in two rounds on those databases (runs/revision.rst). In the same run its lane passed sign-off, and its walk met timing and every check but electrical, where only its frozen clock root (130.9 ps) stays over 110 ps, a miss of the base's clock tree. Its top's first round stopped on one routing violation beside a lane, on the same net that stopped the second round on earlier attempts, so the run made no revised top; the top's revision stands on its third attempt's database, which misses hold by 8.6 ps at FF on 16 endpoints and leaves 22 data pins over 110 ps. The revision is not signed off, and release 1.0 has not been made.
+The hold and transition revision (long-life SKU) is a scripted ECO in two rounds on the base databases (runs/revision.rst). Rebuilt in the same session, its lane passes sign-off, and its walk meets timing and every check but electrical, where only its frozen clock root (130.9 ps) stays over 110 ps, a miss of the base's clock tree. The revision is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
-Base figures come from the fourth clean run (3802720 with 2ea8ee1's plain sign-off; the same databases and figures as the first clean run at c36b094) (runs/make_signoff.rst, runs/signoff.csv). Revision figures of the lane and the walk come from that run too (revision scripts of 64088e5), of the top from its third attempt (scripts of 64088e5, on its first round's database, built on the same base) (runs/revision.rst). Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
+Base figures of the partitions come from the fourth clean run (3802720 with 2ea8ee1's plain sign-off) and were repeated exactly by the rebuild at b31c1a5; the top's come from its layout at b31c1a5 (runs/koshi_ard_mend.rst, runs/signoff.csv). Revision figures of the lane and the walk come from the fourth clean run (revision scripts of 64088e5) and were repeated by the rebuild (runs/revision.rst). The top's revision on the mended base is given under "Open". Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
 
-| target | specification | base (fourth clean run) | revision (lane, walk: fourth clean run; top: third attempt) |
+| target | specification | base (lane, walk: fourth clean run; top: b31c1a5) | revision (lane, walk: fourth clean run) |
 |---|---|---|---|
-| setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +13.7 ps | lane +23.5, walk +160.0, top +9.75 ps |
-| hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +1.38 ps (FF) | lane +5.36, walk +6.17, top -8.60 ps on 16 endpoints (FF) |
-| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); two clock nets over 110 ps are held to the data limit (signoff/pending) | lane met (worst 97.5 ps); walk 3 pins over, all on the frozen clock root, up to 130.9 ps, no data pin; top 22 pins over, worst 132.3 ps |
-| static IR drop | 3% a rail: 2% top, 1% each partition | lane 0.51%, walk 0.32%, top 1.77% | lane 0.51%, walk 0.32%, top 1.77% |
-| revision edits | at most 5% of cells added or resized, 1% moved, clock tree frozen | | lane 2.73% / 0.38%, walk 4.39% / 0.63%, top 3.66% / 0.67%; clock trees unchanged |
-| SLVT share | at most 35% of cells | lane 16.0%, walk 15.8%, top 8.8% | lane 15.8%, walk 15.5%, top 8.6% |
-| hold buffers | under 8% of cell area | lane 3.35%, walk 2.47%, top 7.79% | lane 3.37%, walk 2.54%, top 7.98% (8.45% on the first attempt) |
-| flat timing | no negative slack across the hierarchy | FLAT PASS: setup +13.7 ps at SS, hold +1.4 ps at FF | FLAT FAIL: setup +11.3 ps at SS, hold -13.4 ps at FF on the top's 113 packer endpoints that sign-off finds, none elsewhere |
-| scan | every chain shifts, at most 2,000 flops a chain | 12 chains of 1,061 to 1,062 flops shift at the top, and every partition chain | every chain shifts at every level |
+| setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +24.6 ps | lane +23.5, walk +160.0 ps; top not built on the mended base |
+| hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +1.27 ps (FF) | lane +5.36, walk +6.17 ps (FF) |
+| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); two clock nets over 110 ps are held to the data limit in the fourth clean run (signoff/pending) | lane met (worst 97.5 ps); walk 3 pins over, all on the frozen clock root, up to 130.9 ps, no data pin |
+| static IR drop | 3% a rail: 2% top, 1% each partition | lane 0.51%, walk 0.32%, top 1.80% | lane 0.51%, walk 0.32% |
+| revision edits | at most 5% of cells added or resized, 1% moved, clock tree frozen | | lane 2.73% / 0.38%, walk 4.39% / 0.63%; clock trees unchanged |
+| SLVT share | at most 35% of cells | lane 16.0%, walk 15.8%, top 7.6% | lane 15.8%, walk 15.5% |
+| hold buffers | under 8% of cell area | lane 3.35%, walk 2.47%, top 3.99% | lane 3.37%, walk 2.54% |
+| `clk_reg` against `clk_core` at the port registers | within 30 ps (the plan's) | top +32 ps at SS, -7 ps at FF: missed by 2 ps at SS | |
+| flat timing | no negative slack across the hierarchy | FLAT PASS: setup +24.6 ps at SS, hold +1.3 ps at FF | not run on the mended base |
+| scan | every chain shifts, at most 2,000 flops a chain | 12 chains of 1,205 to 1,206 flops shift at the top, and every partition chain | every chain shifts in the lane and the walk |
 | four-state reset | no control output unknown after reset | pass, known from cycle 12 | same RTL |
 | lane decode rate | 6 + bins + byte renormalizations + 2 x group changes cycles a block | `lane_excess_cycles` 0 | same RTL |
-| walk latency and rate | first beat within 11 cycles; no gap at four edits a beat | 8 cycles, 0 gap cycles | same RTL |
+| walk latency and rate | first beat within 11 cycles; 32 bases a cycle at up to four edits a beat | walk bench: 8 cycles, 0 gap cycles; through the top: `top_walk_gap_cycles` 0, six walk-bound blocks each within 4 cycles of the larger of the walk's need and its beat count | same RTL |
 | coverage | 90% of lines and branches | lane 99.2 / 98.4%, walk 99.5 / 99.3%, top 99.7 / 99.2% | same RTL |
-| mutants | 26 of 30, and 14 of 20 in control | lane 90% / 95%, walk 90% / 85%, top 86.7% / 80% | same RTL |
-| cells (estimate) | lane 22,000, walk 20,000, top 10,000, corrected in the plan's "Trial synthesis" | placed: lane 10,663, walk 32,793, top 33,335 | lane 10,774, walk 33,564, top 33,821 |
+| mutants | 26 of 30, and 14 of 20 in control | lane 90% / 95%, walk 90% / 85%, top 80% / 85%: missed, 6 survivors that change no port value in the functional mode (signoff/pending) | same RTL |
+| cells (estimate) | lane 22,000, walk 20,000, top 10,000, corrected in the plan's "Trial synthesis" | placed: lane 10,663, walk 32,793, top 40,465 (31,566 of its own, over sign-off's 30,000 for the locked 20,000) | lane 10,774, walk 33,564 |
 
 ## Open
 
-- The top's revision: in the fourth clean run its first round stopped on one routing violation (M2 spacing between `net9108` and the east edge of `u_lane3`), the net that stopped its second round on the second and third attempts. It stands on its third attempt's first-round database: hold -8.60 ps at FF on 16 endpoints and 22 data pins over 110 ps. A third routing retry with thin obstructions outside the partitions' edges cleared that marker in a trial that also gave the net new global-route guides; as scripted, on the old guides, it did not. Its revised hand-off views have not been written.
+- The top's own cells (31,566, buffers and ties aside) exceed sign-off's bar of 1.5 times the locked planned size of 20,000. The plan corrects the top's size to its synthesis (37,713 cells), and the whole design places about 115,000 cells, within the statement of work's 118,000 (signoff/pending, `koshi_ard:size`).
+- The top's mutants check catches 24 of 30 in its "all" draw (bar 26). Sign-off could not decide its survivors at the top's size; each of the six changes no port value in the functional mode by reasoning, and the two that the mend brought in are proved by `make check-mutant-proofs` (runs/koshi_ard_mutants.rst, signoff/pending).
+- The top's `clk_reg` arrives 32 ps after `clk_core` at its port registers at SS, 2 ps over the 30 ps bar, because the ECO's clock step balances the means over all registers and the check those over the port registers; one BUFx2 fewer at the `clk_reg` root would meet it (runs/koshi_ard_mend.rst).
+- The top's revision has not been signed off on the mended base. Its earlier attempts, on the base before b31c1a5, stopped on routing violations beside `u_lane3` (runs/revision.rst), and the third routing retry now routes the named nets globally again (3f4fe3c).
 - The walk's revision: its clock root, which it freezes, stays over 110 ps (130.9 ps); its data pins are met.
-- Two clock nets exceed 110 ps, the walk's `clk_core` port net and a trunk of the top, which sign-off holds to the data limit in the base. The revision freezes the tree, so this must be mended in the base (signoff/pending); a buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to survive DRT-1231 first.
-- The top's hold buffers take 7.79% of its cell area in the base, near the 8% bar; its hold repair with the library's HB cells would cut it.
+- Two clock nets exceeded 110 ps in the fourth clean run, the walk's `clk_core` port net and a trunk of the top, which sign-off holds to the data limit in the base; the top's trunk was not measured again on the mended top. The revision freezes the tree, so this must be mended in the base (signoff/pending); a buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to survive DRT-1231 first.
 - The walk's port buffers stand away from their pins, and the walk's base ECO names its cells (runs/ard_walk_route.rst).
-- Release 1.0: a whole `make signoff RELEASE=1` from a clean checkout, once the top's revision routes within `make signoff`; the revision's other misses are listed. Sign-off's release bars passed on the fourth clean run's lane, walk and top (runs/make_signoff.rst).
+- The hand-off views have not been written again from the mended top.
+- Release 1.0: a whole `make signoff RELEASE=1` from a clean checkout, once the open items above are closed.
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at every level, both partitions' flow through placement with the lane's floorplan and scan checks, and `signoff run --early` at every level. `make signoff` rebuilds every level and its revision from synthesis and runs `signoff` and the project's own checks on each, outside CI, and writes each phase's wall time to build/stage_times.txt; `make signoff RELEASE=1` runs sign-off with its release bars at every level without a pending row of its own. `make LEVEL-place`, `LEVEL-final`, `LEVEL-eco` and `LEVEL-revision` run one level's stages, `make handoff` writes the hand-off views (doc/integration.rst), and `make checks-bad` shows each of the project's own checks failing on a broken copy.
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the model's self-test, the proofs of two of the top's mutants (`make check-mutant-proofs`), `signoff run --only lock,design,bench,coverage,mutants` at every level, both partitions' flow through placement with the lane's floorplan and scan checks, and `signoff run --early` at every level. `make signoff` rebuilds every level and its revision from synthesis and runs `signoff` and the project's own checks on each, outside CI, and writes each phase's wall time to build/stage_times.txt; `make signoff RELEASE=1` runs sign-off with its release bars at every level without a pending row of its own. `make LEVEL-place`, `LEVEL-final`, `LEVEL-eco` and `LEVEL-revision` run one level's stages, `make handoff` writes the hand-off views (doc/integration.rst), and `make checks-bad` shows each of the project's own checks failing on a broken copy.
 
 The tools are those of the machine image: `signoff` (the project's sign-off, required), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. Build output goes to `build/`, which is not committed.
 
