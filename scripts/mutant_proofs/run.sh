@@ -33,6 +33,8 @@ else
   control_new="lane_error <= lane_stat_error | 4'b0001;"
 fi
 
+# sby runs inside each source folder, so every path below must be absolute
+out=$(realpath -m "$out")
 rm -rf "$out"
 mkdir -p "$out"
 failures=0
