@@ -51,7 +51,7 @@ The constraints of each mode and corner are written by ``write_sdc`` from an ope
 Figures of the views
 ^^^^^^^^^^^^^^^^^^^^
 
-The partitions' figures come from the ``make signoff`` run from a clean checkout at 3802720 (runs/make_signoff.rst, "Fourth clean run"), which the rebuild at b31c1a5 repeated exactly, and the revised lane's and walk's from the same run (runs/revision.rst, "Fourth clean run"). The top's base figures come from its layout at b31c1a5, whose RTL holds the top's core logic in reset until the partitions leave it and carries the walk's rate (runs/koshi_ard_mend.rst). The top's revision has not been signed off on that base, so the table gives none of its figures.
+The partitions' figures come from the ``make signoff`` run from a clean checkout at 3802720 (runs/make_signoff.rst, "Fourth clean run"), which the rebuild at b31c1a5 repeated exactly, and the revised lane's and walk's from the same run (runs/revision.rst, "Fourth clean run"). The top's base figures come from its layout at b31c1a5, whose RTL holds the top's core logic in reset until the partitions leave it and carries the walk's rate (runs/koshi_ard_mend.rst). The top's revised figures come from its revision on that base, which is not signed off (runs/revision.rst, "On the mended base").
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +79,11 @@ The partitions' figures come from the ``make signoff`` run from a clean checkout
    * - setup slack at SS, revision
      - +23.5 ps
      - +160.0 ps
-     - not signed off
+     - +39.7 ps
    * - hold slack at FF, revision (10 ps uncertainty)
      - +5.36 ps
      - +6.17 ps
-     - not signed off
+     - +0.29 ps
 
 Outline and pins
 ----------------
@@ -251,9 +251,9 @@ Both revisions keep 33 ps of setup uncertainty and 110 ps on clock nets. The rev
 Open items
 ----------
 
-- The partitions' base is signed off. The top's base at b31c1a5 passes every sign-off check but two, which stay open: its own cells exceed 1.5 times the locked planned size, and its mutants check catches 24 of 30 with six survivors that change no port value in the functional mode. Its ``clk_reg`` is 2 ps over the 30 ps bar at SS. The hold and transition revision is not signed off: its lane passes sign-off, its walk leaves only its frozen clock root over 110 ps, and its top has not been signed off on the mended base (runs/revision.rst). Release 1.0 has not been made.
+- The partitions' base is signed off. The top's base at b31c1a5 passes every sign-off check but two, which stay open: its own cells exceed 1.5 times the locked planned size, and its mutants check catches 24 of 30 with six survivors that change no port value in the functional mode. Its ``clk_reg`` is 2 ps over the 30 ps bar at SS. The hold and transition revision is not signed off: its lane passes sign-off, its walk leaves only its frozen clock root over 110 ps, and its top on the mended base meets setup and hold but leaves four pins over 110 ps (worst 124.9 ps) (runs/revision.rst). Release 1.0 has not been made.
 - Two clock nets exceed the 110 ps clock transition: the walk's ``clk_core`` port net and a trunk of the top's tree at SS. Sign-off holds them to the 150 ps data limit in the base, because the timer does not take their pins for clock pins.
 - The walk's port buffers stand up to 64 um from their pins. A placement step that puts them at their pins was tried and is not in the flow yet.
 - The memories are the kit's fakeram and fakeregfile macros. Their Liberty is typical only and carries a 10% derate in every timing, so figures that rest on them are estimates. The kit gives them no layout, so their cells in the GDS are empty.
-- ``make handoff-ard_lane handoff-ard_walk handoff-ard_lane_rev handoff-ard_walk_rev`` and ``make handoff-koshi_ard`` wrote every view of the base levels and of the revised partitions from the fourth clean run's databases, in that run's clone at 3802720 (runs/make_signoff.rst). The partitions' views are those of their databases now, which repeat that run. The top's views have not been written again from its layout at b31c1a5, nor its revised views at all, and no view has yet been read by a tool other than the one that wrote it.
+- ``make handoff-ard_lane handoff-ard_walk handoff-ard_lane_rev handoff-ard_walk_rev`` and ``make handoff-koshi_ard`` wrote every view of the base levels and of the revised partitions from the fourth clean run's databases, in that run's clone at 3802720 (runs/make_signoff.rst). The partitions' databases now repeat that run. ``make handoff-koshi_ard handoff-koshi_ard_rev`` then wrote every view of the partitions, the top at b31c1a5 and their revisions from this session's databases (runs/koshi_ard_mend.rst), and no view has yet been read by a tool other than the one that wrote it.
 - The chain order file and a scan description for the pattern tools are not among the hand-off views.

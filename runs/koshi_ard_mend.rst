@@ -129,3 +129,7 @@ Every check passed but two. ``size`` failed: 31,566 own cells against 1.5 times 
 Own checks on the top's database: SCAN SHIFT PASS, 12 chains of 1,205 and 1,206 flops. FLAT PASS: func setup +24.6 ps at SS and hold +1.3 ps at FF, shift hold +4.5 ps at FF. ``scripts/measure_level.sh koshi_ard``: utilization 84.7%, channels 11.868 and 11.988 um, SLVT 7.6%, hold buffers 3.99% of cell area (7.79% before the mend), ``clk_core`` port registers 623 to 680 ps at SS and 364 to 405 ps at FF, and ``clk_reg`` against ``clk_core`` +32 ps at SS and -7 ps at FF, so MEASURE FAIL by 2 ps at SS against the 30 ps bar. The ECO's clock step balances the means over all registers of each clock (it read -124.0 ps at SS and -86.3 ps at FF and added three BUFx4 and two BUFx2 at the ``clk_reg`` root, expecting at most 16.3 ps), while the check compares the port registers. One BUFx2 fewer would give about +12 ps at SS and -18 ps at FF; that needs the ECO to run again and was not done in this run.
 
 .. image:: koshi_ard_routed_mend.png
+
+The second sign-off of the top, with the size row, ended SIGNOFF OPEN, 27 passed, open mutants and size, and wrote runs/signoff.csv. The top's revision on this base took 62.3 minutes for both rounds and is recorded in runs/revision.rst ("On the mended base").
+
+``make -j2 handoff-koshi_ard handoff-koshi_ard_rev`` (15.6 minutes) wrote the GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level and revision from this session's databases into build/handoff. Their sources.tsv names b88ba03 "with local changes", which were the README, the records and signoff/pending, none of which the views read. No view has been read by another tool.

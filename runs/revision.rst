@@ -314,3 +314,36 @@ Open
 - The top's revision has no database from a ``make signoff``: in the fourth clean run its first round stopped on one M2 spacing marker beside ``u_lane3``, and on the second and third attempts its second round stopped beside the same edge. It stands on the third attempt's first-round database (hold -8.60 ps at FF on 16 endpoints, 22 data pins over 110 ps, hold buffers 7.98%). The third retry with routing obstructions outside the partitions' edges cleared the first round's marker in a trial with new global-route guides, but not as scripted, on the old guides.
 - The walk's clock root (clock_net_slew) and the top's hold-buffer share are the base's: the revision freezes the tree, and the base's 7.79% leaves it 0.21 points. Both are to be mended in the base: a root buffer at the walk's clock pin (tried in cdbdb4b; the walk's base ECO then stopped on DRT-1231, runs/make_signoff.rst), and the top's hold repair with the library's hold buffers (HB1xp67 to HB4xp67 give 1.2 to 2.6 times a BUFx2's delay at 0.8 to 1.4 times its area).
 - The top's revised hand-off views have not been written.
+
+On the mended base
+------------------
+
+The top was laid out again on the RTL of b31c1a5 (runs/koshi_ard_mend.rst), and its revision ran on that base's ECO database with the scripts of 3f4fe3c, whose third routing retry routes the named nets globally again before the detailed route. The partitions' revisions were rebuilt in the same session from the same databases and repeat their figures above (ard_lane_rev SIGNOFF PASS, 29 passed; ard_walk_rev SIGNOFF OPEN on electrical alone).
+
+Round 1 gave 168 cells their slower twins, added 237 HB1xp67 hold buffers and split or resized drivers for slew: 700 cells added and 627 resized (3.28%), 214 moved (0.53%). Every signal net was routed again, and the detailed route ended clean. Round 2 read round 1's extraction, found 70 data nets over 100 ps and 11 hold endpoints under 5 ps, and added 54 cells and resized 27, routing only the touched nets; its detailed route also ended clean, so no retry ran. Against the base: 754 cells added and 646 resized (3.46%), 222 moved (0.55%); 41,219 cells, 6,026.3 um², SLVT 7.4%, hold buffers 4.16% of cell area.
+
+``make signoff-koshi_ard_rev`` (a first run stopped on the pending rows that this base no longer needed and was run again with them corrected): SIGNOFF OPEN, 26 passed; open electrical, size, mutants and levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third attempt, base before the mend
+     - on the mended base
+   * - setup, func, SS / TT / FF
+     - +9.75 ps at SS
+     - +39.69 / +183.23 / +251.30 ps
+   * - hold, func and shift, SS / TT / FF (10 ps uncertainty)
+     - -8.60 ps at FF on 16 endpoints
+     - +29.19 / +13.66 / +0.29 ps (func), +27.27 / +18.34 / +0.29 ps (shift)
+   * - pins over 110 ps at SS
+     - 22, worst 132.3 ps
+     - 4: ``eco_split_clock5618742/A`` 124.9 ps, ``place13613/A`` 119.0 ps, ``u_lane3/in_data[55]`` 118.3 ps, ``eco_split_clock4618732/A`` 112.8 ps
+   * - edited / moved
+     - 3.66% / 0.67%
+     - 3.46% / 0.55%
+   * - hold buffers
+     - 7.98%
+     - 4.16%
+
+The revision's own session had read none of the nets that it split over 110 ps, so the four pins are nets that it did not take on or that its estimate put under the limit. Own checks on the revised top: SCAN SHIFT PASS (12 chains), MEASURE PASS (``clk_reg`` +20 ps at SS and -16 ps at FF against ``clk_core`` at the port registers; SLVT 7.4%, hold buffers 4.16%), FLAT PASS (setup +28.6 ps at SS, hold +0.3 ps at FF).

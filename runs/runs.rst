@@ -464,3 +464,12 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 0 (router); sign-off drc and lvs pass
      - 5,916.8
      - koshi_ard_mend.rst
+   * - koshi_ard revision 6
+     - both rounds on the mended base (koshi_ard L, scripts of 3f4fe3c): 1,400 cells edited (3.46%), 222 moved (0.55%), both routes clean without a retry; SIGNOFF OPEN: electrical (4 pins over 110 ps, worst 124.9 ps), size and mutants as the base's, levels
+     - +39.7
+     - 0
+     - +0.29 (10 ps uncertainty)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 6,026.3
+     - revision.rst ("On the mended base")

@@ -78,25 +78,26 @@ koshi_ard,setup_slack_ns,0.024589
 koshi_ard,synth_cells,37713
 koshi_ard,timed_endpoints,37012
 koshi_ard,wire_length_um,310851
-koshi_ard_rev,bench_above_bound_bases_per_cycle,0.7164
-koshi_ard_rev,bench_above_bound_cycles,55123
-koshi_ard_rev,bench_cycles,10357
-koshi_ard_rev,bench_throughput_bases_per_cycle,3.5898
-koshi_ard_rev,bench_workload_cycles,9337
-koshi_ard_rev,bench_workload_end_ns,11348.5
+koshi_ard_rev,bench_above_bound_bases_per_cycle,0.7272
+koshi_ard_rev,bench_above_bound_cycles,54301
+koshi_ard_rev,bench_cycles,10141
+koshi_ard_rev,bench_throughput_bases_per_cycle,3.6596
+koshi_ard_rev,bench_top_walk_gap_cycles,0
+koshi_ard_rev,bench_workload_cycles,9159
+koshi_ard_rev,bench_workload_end_ns,11150.6
 koshi_ard_rev,bench_workload_start_ns,966.884
-koshi_ard_rev,cell_area_um2,4759.9
+koshi_ard_rev,cell_area_um2,6026.32
 koshi_ard_rev,core_area_um2,42939.6
 koshi_ard_rev,die_area_um2,44749.7
-koshi_ard_rev,edited_cells_pct,3.65682
+koshi_ard_rev,edited_cells_pct,3.45978
 koshi_ard_rev,excepted_endpoints,36
 koshi_ard_rev,exceptions,6
-koshi_ard_rev,hold_slack_ns,-0.008597
+koshi_ard_rev,hold_slack_ns,0.000291
 koshi_ard_rev,max_delays_ns,1.111
-koshi_ard_rev,moved_cells_pct,0.665967
+koshi_ard_rev,moved_cells_pct,0.548622
 koshi_ard_rev,period_ns,1.111
-koshi_ard_rev,power_mw,132.413
-koshi_ard_rev,setup_slack_ns,0.009748
-koshi_ard_rev,synth_cells,28371
-koshi_ard_rev,timed_endpoints,28377
-koshi_ard_rev,wire_length_um,247840
+koshi_ard_rev,power_mw,134.378
+koshi_ard_rev,setup_slack_ns,0.039687
+koshi_ard_rev,synth_cells,37713
+koshi_ard_rev,timed_endpoints,37012
+koshi_ard_rev,wire_length_um,314799
