@@ -41,14 +41,14 @@ EDITS_PER_BEAT is planned at 4 and stays there. At 5, one beat could delete 80 b
 Trial synthesis
 ^^^^^^^^^^^^^^^
 
-The first synthesis of each level, with the flow's settings (RVT, LVT and SLVT cells, an empty adder map, ``-noabc``), scan flops after the odb swap and the clock gates, gave the counts below, and the planned sizes are corrected to them. The lane came out at under half its estimate, because its buffers are macros and its decoder holds one group of eight contexts in flops. The walk and the top came out larger. In the walk the compaction crossbar, the edit queue and the per-lane offsets take most of the cells. In the top the link buffering that the stop-level links need and the packer's byte shifter and beat buffer take most of them. The walk was also synthesized at EDITS_PER_BEAT = 5 and 6 with a plain Yosys script (18,892, 23,069 and 26,899 cells at 4, 5 and 6), so 4 is the value nearest its estimate as well.
+Synthesis of each level with the flow's settings (RVT, LVT and SLVT cells, an empty adder map, ``-noabc``), scan flops after the odb swap and the clock gates, gave the counts below, and the planned sizes are corrected to them. The lane came out at under half its estimate, because its buffers are macros and its decoder holds one group of eight contexts in flops. The walk and the top came out larger. In the walk the compaction crossbar, the edit queue and the per-lane offsets take most of the cells. In the top the link receivers, sized for their senders' ready latency, the merge's transfer register, and the packer's byte shifter, 72-byte store and beat buffer take most of them; its count is that of the RTL of b31c1a5. The walk was also synthesized at EDITS_PER_BEAT = 5 and 6 with a plain Yosys script (18,892, 23,069 and 26,899 cells at 4, 5 and 6), so 4 is the value nearest its estimate as well.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - estimate
-     - first synthesis (planned size now)
+     - synthesis (planned size now)
      - flops
    * - lane
      - 22,000
@@ -60,10 +60,10 @@ The first synthesis of each level, with the flow's settings (RVT, LVT and SLVT c
      - 3,604
    * - top, own cells
      - 10,000
-     - 29,199
-     - 5,296
+     - 37,713
+     - 7,022
 
-The whole design was then 4 x 9,837 + 31,107 + 29,199 = 99,654 cells and 16 macros. The top's receivers sized for their senders' ready latency, the merge's transfer register and the packer's 72-byte store (b31c1a5) take the top to 37,713 cells with 7,022 flops in the same synthesis, and its planned size follows, so the whole design is 4 x 9,837 + 31,107 + 37,713 = 108,168 cells.
+The whole design is then 4 x 9,837 + 31,107 + 37,713 = 108,168 cells and 16 macros.
 
 Rates
 -----

@@ -43,10 +43,10 @@ check-flat-timing-placed:
 # Bad inputs
 # Each script must stop on its broken copy with the failure named here, not
 # on some other error.
-.PHONY: checks-bad bad-four-state bad-scan-open bad-scan-length bad-measure-slvt bad-measure-channel bad-flat-timing
-.PHONY: bad-flat-hold bad-flat-scan
-checks-bad: bad-four-state bad-scan-open bad-scan-length bad-measure-slvt bad-measure-channel bad-flat-timing \
-	bad-flat-hold bad-flat-scan bad-mutant-proofs
+.PHONY: checks-bad bad-four-state bad-scan-open bad-scan-length bad-measure-slvt bad-measure-channel bad-measure-clock
+.PHONY: bad-flat-timing bad-flat-hold bad-flat-scan
+checks-bad: bad-four-state bad-scan-open bad-scan-length bad-measure-slvt bad-measure-channel bad-measure-clock \
+	bad-flat-timing bad-flat-hold bad-flat-scan bad-mutant-proofs
 
 # RTL whose s_axil_rvalid keeps its value through reset
 bad-four-state:
@@ -101,6 +101,15 @@ bad-measure-channel:
 	! scripts/measure_level.sh koshi_ard $(BAD)/measure_channel $(BAD)/measure_channel/out >$(BAD)/measure_channel.log
 	cat $(BAD)/measure_channel.log
 	grep -q '^channel u_lane0 to u_lane1 .*FAIL' $(BAD)/measure_channel.log
+
+# The top after its ECO's clock step, before the hold step sets clk_reg against clk_core
+bad-measure-clock:
+	rm -rf $(BAD)/measure_clock
+	mkdir -p $(BAD)/measure_clock/koshi_ard
+	ln -s $(CURDIR)/build/koshi_ard/eco_clock $(BAD)/measure_clock/koshi_ard/eco
+	! scripts/measure_level.sh koshi_ard $(BAD)/measure_clock $(BAD)/measure_clock/out >$(BAD)/measure_clock.log
+	cat $(BAD)/measure_clock.log
+	grep -q '^port register means clk_reg - clk_core at slow .*FAIL' $(BAD)/measure_clock.log
 
 # Routed netlists of every level, with the top's parasitics missing
 bad-flat-timing:

@@ -93,12 +93,14 @@ $(BUILD)/%/eco/results/6_1_fill.odb: $(BUILD)/%/results/6_final.gds flow/scripts
 # hold, clock offsets and the packer's branch (scripts/top_eco_measure.sh), and the paths under
 # the setup margin with the hold slack at their cells (scripts/top_eco_setup_measure.sh).
 $(BUILD)/koshi_ard/eco_clock/measure.tcl: $(BUILD)/koshi_ard/results/6_final.gds scripts/top_eco_measure.sh \
-		flow/scripts/top_eco_measure.tcl constraints/koshi_ard_func.sdc constraints/koshi_ard_shift.sdc
+		flow/scripts/top_eco_measure.tcl flow/scripts/port_registers.tcl constraints/koshi_ard_func.sdc \
+		constraints/koshi_ard_shift.sdc
 	mkdir -p $(BUILD)/koshi_ard/eco_clock
 	scripts/top_eco_measure.sh $(BUILD)/koshi_ard $@
 
 $(BUILD)/koshi_ard/eco_clock/results/6_1_fill.odb: $(BUILD)/koshi_ard/results/6_final.gds flow/scripts/top_eco.tcl \
-		flow/scripts/koshi_ard_eco_common.tcl flow/scripts/koshi_ard_eco_clock.tcl $(BUILD)/koshi_ard/eco_clock/measure.tcl
+		flow/scripts/koshi_ard_eco_common.tcl flow/scripts/koshi_ard_eco_clock.tcl flow/scripts/port_registers.tcl \
+		$(BUILD)/koshi_ard/eco_clock/measure.tcl
 	mkdir -p $(BUILD)/koshi_ard/eco_clock/results
 	$(call orfs,koshi_ard) run ECO_RESULTS_DIR=$(BUILD)/koshi_ard/eco_clock/results LOG_DIR=$(BUILD)/koshi_ard/eco_clock/logs \
 		REPORTS_DIR=$(BUILD)/koshi_ard/eco_clock/reports RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
@@ -107,12 +109,14 @@ $(BUILD)/koshi_ard/eco_clock/results/6_1_fill.odb: $(BUILD)/koshi_ard/results/6_
 	cp $(BUILD)/koshi_ard/results/5_route.sdc $(BUILD)/koshi_ard/eco_clock/results/5_route.sdc
 
 $(BUILD)/koshi_ard/eco_hold/measure.tcl: $(BUILD)/koshi_ard/eco_clock/results/6_final.gds scripts/top_eco_measure.sh \
-		flow/scripts/top_eco_measure.tcl constraints/koshi_ard_func.sdc constraints/koshi_ard_shift.sdc
+		flow/scripts/top_eco_measure.tcl flow/scripts/port_registers.tcl constraints/koshi_ard_func.sdc \
+		constraints/koshi_ard_shift.sdc
 	mkdir -p $(BUILD)/koshi_ard/eco_hold
 	scripts/top_eco_measure.sh $(BUILD)/koshi_ard/eco_clock $@
 
 $(BUILD)/koshi_ard/eco_hold/results/6_1_fill.odb: $(BUILD)/koshi_ard/eco_clock/results/6_final.gds flow/scripts/top_eco.tcl \
-		flow/scripts/koshi_ard_eco_common.tcl flow/scripts/koshi_ard_eco_hold.tcl $(BUILD)/koshi_ard/eco_hold/measure.tcl
+		flow/scripts/koshi_ard_eco_common.tcl flow/scripts/koshi_ard_eco_hold.tcl flow/scripts/port_registers.tcl \
+		$(BUILD)/koshi_ard/eco_hold/measure.tcl
 	mkdir -p $(BUILD)/koshi_ard/eco_hold/results
 	$(call orfs,koshi_ard,/eco_clock) run ECO_RESULTS_DIR=$(BUILD)/koshi_ard/eco_hold/results LOG_DIR=$(BUILD)/koshi_ard/eco_hold/logs \
 		REPORTS_DIR=$(BUILD)/koshi_ard/eco_hold/reports RUN_LOG_NAME_STEM=eco RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \

@@ -194,63 +194,10 @@ if { [info exists ::env(MEASURE_SPEF)] && $::env(MEASURE_SPEF) ne "" } {
 }
 puts "MEASURE clock figures at $corner, parasitics $parasitics"
 
-# Port registers: flops whose data comes from an input or goes to an output, reset, scan and test ports aside
-set functional_inputs {}
-foreach port [all_inputs -no_clocks] {
-  if { ![string match scan_* [get_name $port]] && ![string match rst_* [get_name $port]]
-       && [get_name $port] ne "test_mode" } {
-    lappend functional_inputs $port
-  }
-}
-set functional_outputs {}
-foreach port [all_outputs] {
-  if { ![string match scan_* [get_name $port]] } {
-    lappend functional_outputs $port
-  }
-}
-set port_registers [dict create]
-foreach inst [get_fanout -from $functional_inputs -flat -endpoints_only -only_cells] {
-  dict set port_registers [get_full_name $inst] $inst
-}
-foreach inst [get_fanin -to $functional_outputs -flat -startpoints_only -only_cells] {
-  dict set port_registers [get_full_name $inst] $inst
-}
+# Port registers and their clock arrivals, as the top's ECO counts them
+source [file join [file dirname [file normalize [info script]]] .. flow scripts port_registers.tcl]
 
-# Arrival of the rising clock edge at each flop's clock pin, by clock. Memories and partitions are left out.
-set block_masters {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if { [$master isBlock] } {
-      lappend block_masters [$master getName]
-    }
-  }
-}
-
-proc clock_arrivals { instances } {
-  global block_masters
-  set arrivals [dict create]
-  foreach inst $instances {
-    if { [get_property $inst ref_name] in $block_masters } {
-      continue
-    }
-    foreach pin [get_pins -of_objects $inst] {
-      if { ![get_property $pin is_register_clock] } {
-        continue
-      }
-      set arrival [get_property $pin arrival_max_rise]
-      foreach clock [get_property $pin clocks] {
-        dict lappend arrivals [get_name $clock] $arrival
-      }
-    }
-  }
-  return $arrivals
-}
-
-proc mean { values } {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-set arrivals [clock_arrivals [dict values $port_registers]]
+set arrivals [register_clock_arrivals [port_register_instances]]
 if { [dict size $arrivals] == 0 } {
   row "port registers at $corner" 0 "-" FAIL
   finish
@@ -264,18 +211,27 @@ dict for {clock values} $arrivals {
   row "  skew" [format "%.0f ps" [expr {$high - $low}]] "" ""
 }
 
-# At the top, clk_reg's registers against clk_core's, all registers counted
+# At the top, the mean arrival of clk_reg at its port registers against clk_core's, the
+# figure that the plan and the integration notes bound (within 30 ps); the same means over all
+# registers are given for information
 if { [llength [get_clocks -quiet clk_reg]] } {
-  set all_arrivals [clock_arrivals [all_registers -edge_triggered]]
-  foreach clock {clk_core clk_reg} {
-    if { ![dict exists $all_arrivals $clock] } {
-      row "$clock registers at $corner" 0 "-" FAIL
-      finish
-      exit 1
+  # Mean of clk_reg less mean of clk_core over the given arrivals; a FAIL row and the end of the
+  # session when either clock has none
+  proc offset { arrivals what } {
+    global corner
+    foreach clock {clk_core clk_reg} {
+      if { ![dict exists $arrivals $clock] } {
+        row "$clock $what at $corner" 0 "-" FAIL
+        finish
+        exit 1
+      }
     }
+    expr {[mean [dict get $arrivals clk_reg]] - [mean [dict get $arrivals clk_core]]}
   }
-  set offset [expr {[mean [dict get $all_arrivals clk_reg]] - [mean [dict get $all_arrivals clk_core]]}]
-  row "mean clk_reg - mean clk_core at $corner" [format "%.0f ps" $offset] "within 30 ps" \
-    [expr {abs($offset) <= 30.0 ? "pass" : "FAIL"}]
+  set port_offset [offset $arrivals "port registers"]
+  row "port register means clk_reg - clk_core at $corner" [format "%.0f ps" $port_offset] "within 30 ps" \
+    [expr {abs($port_offset) <= 30.0 ? "pass" : "FAIL"}]
+  set all_offset [offset [register_clock_arrivals [all_registers -edge_triggered]] "registers"]
+  row "  the same over all registers" [format "%.0f ps" $all_offset] "" ""
 }
 finish

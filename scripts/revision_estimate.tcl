@@ -695,22 +695,8 @@ proc spread { name values } {
 if { $level eq "koshi_ard" && $mode eq "func" } {
 
   # Port registers, as measure_level.tcl takes them
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    set name [get_name $port]
-    if { ![string match scan_* $name] && ![string match rst_* $name] && $name ne "test_mode" } {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if { ![string match scan_* [get_name $port]] } {
-      lappend outputs $port
-    }
-  }
-  set port_registers [lsort -unique [concat \
-    [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
-    [get_fanin -to $outputs -flat -startpoints_only -only_cells]]]
+  source [file join [file dirname [file normalize [info script]]] .. flow scripts port_registers.tcl]
+  set port_registers [port_register_instances]
   set port_registers [lmap inst $port_registers {
     expr {[get_property $inst ref_name] in {ard_lane ard_walk} ? [continue] : $inst}
   }]

@@ -2,7 +2,8 @@
 # koshi_ard: top level, with four ard_lane and one ard_walk hardened
 kind = "block"
 kit = "asap7"
-cells = 20000
+# Planned cells: the top's synthesis as corrected in the plan (Plan of koshi-ard, Trial synthesis)
+cells = 37713
 
 [limits]
 ir_drop_pct = 2.0

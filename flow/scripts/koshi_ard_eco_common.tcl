@@ -30,7 +30,8 @@ if { ![info exists ::env(ECO_STEP)] || $::env(ECO_STEP) ni {clock hold} } {
 }
 set eco_step $::env(ECO_STEP)
 foreach name {eco_hold(fast,func) eco_hold(fast,shift) eco_hold(typ,func) eco_hold(typ,shift)
-              eco_offset(slow) eco_offset(fast) eco_packer(slow) eco_packer(fast)} {
+              eco_offset(slow) eco_offset(fast) eco_root_steps(slow) eco_root_steps(fast)
+              eco_packer(slow) eco_packer(fast)} {
   if { ![info exists ::$name] } {
     utl::error FLW 994 "ECO: $::env(ECO_MEASURE) gives no $name."
   }
@@ -81,28 +82,10 @@ proc eco_remove_buffer { inst } {
   }
 }
 
-# Port registers, as scripts/measure_level.sh counts them: flops whose data comes from an input or
-# goes to an output, reset, scan and test ports aside
+# Port registers, as scripts/measure_level.sh counts them (flow/scripts/port_registers.tcl)
+source $::env(PROJECT_DIR)/flow/scripts/port_registers.tcl
 proc eco_port_registers {} {
-  set inputs {}
-  foreach port [all_inputs -no_clocks] {
-    set name [get_name $port]
-    if { ![string match scan_* $name] && ![string match rst_* $name] && $name ne "test_mode" } {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if { ![string match scan_* [get_name $port]] } {
-      lappend outputs $port
-    }
-  }
-  set registers [dict create]
-  foreach inst [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
-                       [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
-    dict set registers [get_full_name $inst] $inst
-  }
-  dict values $registers
+  port_register_instances
 }
 
 # 3. Long nets on the final extraction. The specification's limits are 110 ps on clock nets and

@@ -92,25 +92,16 @@ utl::info FLW 975 "ECO: $setup_resized buffers resized on setup paths into parti
 
 eco_long_nets
 
-# 4. clk_reg against clk_core (the project's bar: the means over every register within 30 ps at
-# each corner, as scripts/measure_level.sh reads them). The tree's script sets the number of BUFx4
-# at the clk_reg root from placement estimates (clkbuf_register_delay_*). Here BUFx4 and BUFx2 are
-# added at the root, or the tree's taken out, in the mix that brings the worse of the two corners
-# closest to zero. Steps from run J's extraction, in the chain at the root: BUFx4 31 ps at SS and
-# 16 ps at FF, BUFx2 20 ps and 11 ps. A change must gain at least 5 ps on the worse corner.
-set cell_steps(BUFx4_ASAP7_75t_R) {31.0 16.0}
-set cell_steps(BUFx2_ASAP7_75t_R) {20.0 11.0}
-set root_net [get_nets -of_objects [get_pins u_clock_div.u_clock_buffer/Y]]
-set root_buffers {}
-while { 1 } {
-  set loads [get_pins -of_objects $root_net -filter "direction == input"]
-  if { [llength $loads] != 1 || ![string match clkbuf_register_delay_* [get_full_name [get_cells -of_objects $loads]]] } {
-    break
-  }
-  set buffer [get_cells -of_objects $loads]
-  lappend root_buffers [get_full_name $buffer]
-  set root_net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]
-}
+# 4. clk_reg against clk_core at the port registers (the plan's bar: the mean arrivals within 30 ps
+# at each corner, as scripts/measure_level.sh reads them), from scripts/top_eco_measure.sh's figures
+# on this step's input, which count the same registers (flow/scripts/port_registers.tcl). The tree's
+# script sets the number of BUFx4 at the clk_reg root from placement estimates
+# (clkbuf_register_delay_*). Here BUFx4 are added at the root, nearest its loads, and BUFx2 ahead of
+# them, or the tree's buffers taken out, in the mix that brings the worse of the two corners closest
+# to zero; a change must gain at least 5 ps on the worse corner. The steps are the measure's, tried
+# on the same database in the same order: the first BUFx4, each further BUFx4, each BUFx2. A buffer
+# taken out is counted as a further BUFx4.
+lassign [clk_reg_root] root_net root_buffers
 # The tree's script may also have put BUFx4 ahead of the divider flop, for its shift-mode skew
 # (clkbuf_divider_delay_*); they delay clk_reg as much, and come out after the root's
 set divider_buffers {}
@@ -125,18 +116,23 @@ while { 1 } {
   set divider_net [get_nets -of_objects [get_pins [get_full_name $buffer]/A]]
 }
 set removable [concat $root_buffers $divider_buffers]
-lassign $cell_steps(BUFx4_ASAP7_75t_R) ss4 ff4
-lassign $cell_steps(BUFx2_ASAP7_75t_R) ss2 ff2
+proc root_added { corner count small } {
+  lassign [set ::eco_root_steps($corner)] first further trim
+  if { $count <= 0 } {
+    return [expr {$count * $further}]
+  }
+  expr {$first + ($count - 1) * $further + $small * $trim}
+}
 set best_count 0
 set best_small 0
 set best_offset [expr {max(abs($::eco_offset(slow)), abs($::eco_offset(fast)))}]
 for { set count [expr {-[llength $removable]}] } { $count <= 6 } { incr count } {
   foreach small {0 1 2} {
-    if { $count < 0 && $small > 0 } {
+    if { $count <= 0 && $small > 0 } {
       continue
     }
-    set slow [expr {$::eco_offset(slow) + $count * $ss4 + $small * $ss2}]
-    set fast [expr {$::eco_offset(fast) + $count * $ff4 + $small * $ff2}]
+    set slow [expr {$::eco_offset(slow) + [root_added slow $count $small]}]
+    set fast [expr {$::eco_offset(fast) + [root_added fast $count $small]}]
     set worse [expr {max(abs($slow), abs($fast))}]
     if { $worse < $best_offset - 5.0 } {
       set best_count $count
@@ -145,14 +141,16 @@ for { set count [expr {-[llength $removable]}] } { $count <= 6 } { incr count } 
     }
   }
 }
-utl::info FLW 983 [format "ECO: clk_reg %+.1f ps at SS and %+.1f ps at FF from clk_core, %d root and %d divider buffers; %+d BUFx4 and %d BUFx2 expected to leave at most %.1f ps." \
-  $::eco_offset(slow) $::eco_offset(fast) [llength $root_buffers] [llength $divider_buffers] $best_count $best_small $best_offset]
+utl::info FLW 983 [format "ECO: clk_reg %+.1f ps at SS and %+.1f ps at FF from clk_core at the port registers, %d root and %d divider buffers; %+d BUFx4 and %d BUFx2 expected to give %+.1f ps at SS and %+.1f ps at FF." \
+  $::eco_offset(slow) $::eco_offset(fast) [llength $root_buffers] [llength $divider_buffers] $best_count $best_small \
+  [expr {$::eco_offset(slow) + [root_added slow $best_count $best_small]}] \
+  [expr {$::eco_offset(fast) + [root_added fast $best_count $best_small]}]]
 set loads [get_pins -of_objects $root_net -filter "direction == input"]
-for { set index 0 } { $index < $best_small } { incr index } {
-  set loads [get_pins [eco_buffer BUFx2_ASAP7_75t_R $loads -buffer_name eco_register_trim -net_name eco_register_trim]/A]
-}
 for { set index 0 } { $index < $best_count } { incr index } {
   set loads [get_pins [eco_buffer BUFx4_ASAP7_75t_R $loads -buffer_name eco_register_delay -net_name eco_register_delay]/A]
+}
+for { set index 0 } { $index < $best_small } { incr index } {
+  set loads [get_pins [eco_buffer BUFx2_ASAP7_75t_R $loads -buffer_name eco_register_trim -net_name eco_register_trim]/A]
 }
 if { $best_count < 0 } {
   foreach name [lrange $removable 0 [expr {-$best_count - 1}]] {
@@ -214,14 +212,7 @@ proc eco_sign_off_port_registers {} {
     dict set registers [get_full_name $inst] $inst
   }
   # Partitions and memories are left out, as the skew is the top's own registers'
-  set blocks {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      if { [$master isBlock] } {
-        lappend blocks [$master getName]
-      }
-    }
-  }
+  set blocks [block_masters]
   set own {}
   foreach inst [dict values $registers] {
     if { [get_property $inst ref_name] ni $blocks } {
@@ -234,8 +225,10 @@ proc eco_sign_off_port_registers {} {
 # 5. Port registers far from their clock's mean (sign-off's port skew: 5% of the period, 55.6 ps,
 # from the mean of the clock's port registers). One 45 ps or more early at SS in this session gets
 # BUFx4 ahead of its clock pin, as many as bring it nearest the mean (31 ps at SS and 16 ps at FF
-# each, at most 3), and its data pins are owed the FF delay as hold: the largest lack is added to
-# the endpoint's own, from this session's slack.
+# each, from run J's extraction, at most 3), and its data pins are owed the FF delay as hold: the
+# largest lack is added to the endpoint's own, from this session's slack.
+set ss4 31.0
+set ff4 16.0
 set port_arrivals [dict create]
 foreach inst [eco_sign_off_port_registers] {
   foreach pin [get_pins -of_objects $inst] {

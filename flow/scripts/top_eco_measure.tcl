@@ -6,7 +6,10 @@
 # Each session writes to ECO_OUT:
 #   hold        endpoints whose hold slack is under ECO_HOLD_MARGIN ps, with their slack
 #   setup       at the slow corner, endpoints under 0 ps of setup slack, with the cells of the path
-#   offset      mean clk_reg less mean clk_core over all registers (functional mode)
+#   offset      mean clk_reg less mean clk_core at the top's own port registers (functional mode),
+#               the figure that scripts/measure_level.sh checks
+#   root_steps  what one BUFx4 at the clk_reg root, a second BUFx4 ahead of it and a BUFx2 ahead
+#               of both add to that offset, tried on this session's copy (functional mode)
 #   packer      mean of the packer's clk_core registers less that of the other clk_core registers
 
 foreach name {ECO_ODB ECO_LIBS ECO_SDC ECO_SPEF ECO_CORNER ECO_MODE ECO_OUT ECO_HOLD_MARGIN} {
@@ -62,50 +65,72 @@ if { $corner eq "slow" } {
   puts "ECO MEASURE $corner $mode: [llength $ends] endpoints under 0 ps of setup slack"
 }
 
-# Clock offsets, from the rising clock edge at every register's clock pin
-proc mean { values } {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-set block_masters {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if { [$master isBlock] } {
-      lappend block_masters [$master getName]
-    }
-  }
-}
+# Clock offsets, from the rising clock edge at the registers' clock pins
+source [file join [file dirname [file normalize [info script]]] port_registers.tcl]
 if { $mode eq "func" } {
+  # The packer's branch against the other clk_core registers, all registers counted
+  set blocks [block_masters]
   set arrivals [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set inst [get_cells -of_objects $pin]
-    if { [get_property $inst ref_name] in $block_masters } {
+    if { [get_property $inst ref_name] in $blocks } {
       continue
     }
     set name [get_full_name $inst]
     set clock [get_name [lindex [get_property $pin clocks] 0]]
-    set group $clock
-    if { $clock eq "clk_core" && [string match u_packer.* $name] } {
-      set group packer
-    } elseif { $clock eq "clk_core" && $name eq {u_clock_div.divided$_DFF_P_} } {
+    if { $clock ne "clk_core" || $name eq {u_clock_div.divided$_DFF_P_} } {
       continue
     }
-    dict lappend arrivals $group [get_property $pin arrival_max_rise]
+    dict lappend arrivals [expr {[string match u_packer.* $name] ? "packer" : "clk_core"}] \
+      [get_property $pin arrival_max_rise]
   }
-  foreach group {clk_core clk_reg packer} {
+  foreach group {clk_core packer} {
     if { ![dict exists $arrivals $group] } {
       puts "ECO MEASURE FAIL no $group registers"
       exit 1
     }
-    set means($group) [mean [dict get $arrivals $group]]
   }
-  # clk_core's mean counts the packer's registers too, as the balance of the two clocks does
-  set core_all [mean [concat [dict get $arrivals clk_core] [dict get $arrivals packer]]]
-  set offset [expr {$means(clk_reg) - $core_all}]
-  set packer [expr {$means(packer) - $means(clk_core)}]
+  set packer [expr {[mean [dict get $arrivals packer]] - [mean [dict get $arrivals clk_core]]}]
+
+  # clk_reg against clk_core at the port registers, the plan's figure
+  if { [catch { port_clock_offset } offset] } {
+    puts "ECO MEASURE FAIL $offset"
+    exit 1
+  }
+
+  # The steps that the hold step chooses from, tried here on the database in memory, which is not
+  # written: a BUFx4 driving the root's loads, a BUFx4 driving that one, and a BUFx2 driving the
+  # second, in the order in which the hold step puts them in. The new nets carry no parasitics,
+  # as the buffers stand side by side. On the layout of b31c1a5 the fixed steps that the hold step
+  # used before (31 and 20 ps at SS) fell 23 ps short of what three BUFx4 and two BUFx2 added.
+  lassign [clk_reg_root] root_net root_buffers
+  set loads [get_pins -of_objects $root_net -filter "direction == input"]
+  set steps {}
+  set last $offset
+  foreach {cell name} {BUFx4_ASAP7_75t_R eco_trial_4a BUFx4_ASAP7_75t_R eco_trial_4b BUFx2_ASAP7_75t_R eco_trial_2} {
+    insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name $name
+    set net [get_nets -of_objects [lindex $loads 0]]
+    set buffer [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+    if { [get_property $buffer ref_name] ne $cell } {
+      puts "ECO MEASURE FAIL no $cell found ahead of [get_full_name [lindex $loads 0]]"
+      exit 1
+    }
+    set loads [get_pins [get_full_name $buffer]/A]
+    set now [port_clock_offset]
+    lappend steps [format %.2f [expr {$now - $last}]]
+    set last $now
+  }
+  foreach step $steps {
+    if { $step < 5.0 } {
+      puts "ECO MEASURE FAIL a trial buffer at the clk_reg root adds $step ps"
+      exit 1
+    }
+  }
   puts $out [format "set ::eco_offset(%s) %.2f" $corner $offset]
+  puts $out "set ::eco_root_steps($corner) [list $steps]"
   puts $out [format "set ::eco_packer(%s) %.2f" $corner $packer]
-  puts [format "ECO MEASURE %s: clk_reg %+.1f ps from clk_core, packer %+.1f ps from the other clk_core registers" \
-    $corner $offset $packer]
+  puts [format "ECO MEASURE %s: clk_reg %+.1f ps from clk_core at the port registers, root steps %s ps (BUFx4, BUFx4, BUFx2), packer %+.1f ps from the other clk_core registers" \
+    $corner $offset [join $steps " / "] $packer]
 }
 close $out
 puts "ECO MEASURE DONE"
