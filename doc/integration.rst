@@ -51,7 +51,7 @@ The constraints of each mode and corner are written by ``write_sdc`` from an ope
 Figures of the views
 ^^^^^^^^^^^^^^^^^^^^
 
-The partitions' figures come from the ``make signoff`` run from a clean checkout at 3802720 (runs/make_signoff.rst, "Fourth clean run"), which the rebuild at b31c1a5 repeated exactly, and the revised lane's and walk's from the same run (runs/revision.rst, "Fourth clean run"). The top's base figures come from its layout at b31c1a5, whose RTL holds the top's core logic in reset until the partitions leave it and carries the walk's rate (runs/koshi_ard_mend.rst). The top's revised figures come from its revision on that base, which is not signed off (runs/revision.rst, "On the mended base").
+The partitions' figures come from the ``make signoff`` run from a clean checkout at 3802720 (runs/make_signoff.rst, "Fourth clean run"), which the rebuild at b31c1a5 repeated exactly, and the revised lane's and walk's from the same run (runs/revision.rst, "Fourth clean run"). The top's base figures come from its layout at b31c1a5, whose RTL holds the top's core logic in reset until the partitions leave it and carries the walk's rate (runs/koshi_ard_mend.rst), with the ECO scripts of e2b9d97 (runs/koshi_ard_port_clock.rst). The top's revised figures come from its revision on that base, which is not signed off (runs/revision.rst, "On the mended base").
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +63,11 @@ The partitions' figures come from the ``make signoff`` run from a clean checkout
    * - setup slack at SS, base
      - +34.9 ps
      - +165.2 ps
-     - +24.6 ps
+     - +25.4 ps
    * - hold slack at FF, base (5 ps uncertainty)
      - +7.25 ps
      - +4.54 ps
-     - +1.27 ps
+     - +2.20 ps
    * - mean ``clk_core`` arrival at the port registers, SS / FF
      - 293 / 158 ps
      - 393 / 218 ps
@@ -128,7 +128,7 @@ Inside, each partition routes signals on M2 to M6 (``top_layer`` M6) and leaves 
 Clocks
 ------
 
-``clk_core`` is the only clock pin. It clocks the lanes, the walk and the top's data path at 900 MHz (1.111 ns). The block divides it by two in ``ard_clock_div`` into ``clk_reg`` (450 MHz), which clocks the register file and the AXI4-Lite port. ``clk_reg`` is synchronous to ``clk_core``, every rising edge of ``clk_reg`` falls on a rising edge of ``clk_core``, and paths between the two are timed as ordinary one-period paths. The block's tree is to hold the mean arrival of ``clk_reg`` at its port registers within 30 ps of ``clk_core``'s. The layout at b31c1a5 gives +32 ps at SS and -7 ps at FF, 2 ps over at SS (runs/koshi_ard_mend.rst).
+``clk_core`` is the only clock pin. It clocks the lanes, the walk and the top's data path at 900 MHz (1.111 ns). The block divides it by two in ``ard_clock_div`` into ``clk_reg`` (450 MHz), which clocks the register file and the AXI4-Lite port. ``clk_reg`` is synchronous to ``clk_core``, every rising edge of ``clk_reg`` falls on a rising edge of ``clk_core``, and paths between the two are timed as ordinary one-period paths. The block's tree holds the mean arrival of ``clk_reg`` at its port registers within 30 ps of ``clk_core``'s: +17 ps at SS and -13 ps at FF on the base layout (runs/koshi_ard_port_clock.rst).
 
 The divider has no reset and runs through every reset, so its phase after power-up is not fixed. ``reg_phase`` is high in each core cycle that ends on a rising edge of ``clk_reg``. A master of the AXI4-Lite port that runs on ``clk_core`` must change its ``s_axil_`` outputs and sample the block's only on the core edges that end a cycle in which ``reg_phase`` is high (Interface of koshi-ard, "Clocks and resets"). With ``test_mode`` high, ``clk_reg`` is ``clk_core`` itself.
 
@@ -185,7 +185,7 @@ Every port is registered inside the block, except the ready inputs of the output
 
 The inside figure is the period less the outside budget and the 33 ps of setup uncertainty. In shift mode every port gets 5,000 ps of the 10 ns test period outside, with 0 ps as its minimum.
 
-A budget counts from the mean arrival of the clock edge at the block's registers of that clock, not from the ``clk_core`` pin. Each hand-off SDC names the register nearest that mean at its corner and gives the mean in its first lines. Sign-off holds every register on a port path within 5% of the period of that mean at every corner (55.6 ps for ``clk_core`` in the functional mode). In the layout at b31c1a5 the top's ``clk_core`` port registers are clocked 623 to 680 ps after the edge at ``clk_core`` at SS and 364 to 405 ps after it at FF (runs/koshi_ard_mend.rst).
+A budget counts from the mean arrival of the clock edge at the block's registers of that clock, not from the ``clk_core`` pin. Each hand-off SDC names the register nearest that mean at its corner and gives the mean in its first lines. Sign-off holds every register on a port path within 5% of the period of that mean at every corner (55.6 ps for ``clk_core`` in the functional mode). In the base layout the top's ``clk_core`` port registers are clocked 624 to 680 ps after the edge at ``clk_core`` at SS and 364 to 405 ps after it at FF (runs/koshi_ard_port_clock.rst).
 
 Seen from the chip, take ``t`` as the time at which an edge reaches the ``clk_core`` pin and ``M`` as the block's mean insertion delay at the corner, which the SDC of that corner gives. Data launched on that edge into ``s_axis_`` must reach its pins by ``t + M + 500 ps`` and must not change there before ``t + M``. An ``m_axis_`` output launched on that edge is valid at its pin by ``t + M + 523 ps`` and keeps its old value until ``t + M``, which leaves a chip register clocked at ``t + M + 1,111 ps`` 555 ps for its wire and setup. A chip register on such a link that is clocked earlier or later than the block's registers moves that difference from one side of the link's budget to the other, between setup and hold, so the chip's tree should give the block's ``clk_core`` pin its edge ``M`` ahead of the chip's registers on these links. Timing of the chip with the block's Liberty, or with its netlist and SPEF under the hand-off SDC, takes all of this into account by itself.
 
@@ -251,8 +251,8 @@ Both revisions keep 33 ps of setup uncertainty and 110 ps on clock nets. The rev
 Open items
 ----------
 
-- The partitions' base is signed off. The top's base at b31c1a5 passes every sign-off check but two, which stay open: its own cells exceed 1.5 times the locked planned size, and its mutants check catches 24 of 30 with six survivors that change no port value in the functional mode. Its ``clk_reg`` is 2 ps over the 30 ps bar at SS. The hold and transition revision is not signed off: its lane passes sign-off, its walk leaves only its frozen clock root over 110 ps, and its top on the mended base meets setup and hold but leaves four pins over 110 ps (worst 124.9 ps) (runs/revision.rst). Release 1.0 has not been made.
-- Two clock nets exceed the 110 ps clock transition: the walk's ``clk_core`` port net and a trunk of the top's tree at SS. Sign-off holds them to the 150 ps data limit in the base, because the timer does not take their pins for clock pins.
+- The partitions' base is signed off. The top's base at b31c1a5 passes every sign-off check but one, which stays open: its mutants check catches 24 of 30 with six survivors that change no port value in the functional mode. The hold and transition revision is not signed off: its lane passes sign-off, its walk leaves only its frozen clock root over 110 ps, and its top on the mended base meets setup and hold but leaves four pins over 110 ps (worst 124.9 ps) (runs/revision.rst). Release 1.0 has not been made.
+- The walk's ``clk_core`` port net exceeds the 110 ps clock transition at SS (130.1 ps). Sign-off holds it to the 150 ps data limit in the base, because the timer does not take its pins for clock pins. The top has no clock net over 110 ps in its base layout.
 - The walk's port buffers stand up to 64 um from their pins. A placement step that puts them at their pins was tried and is not in the flow yet.
 - The memories are the kit's fakeram and fakeregfile macros. Their Liberty is typical only and carries a 10% derate in every timing, so figures that rest on them are estimates. The kit gives them no layout, so their cells in the GDS are empty.
 - ``make handoff-ard_lane handoff-ard_walk handoff-ard_lane_rev handoff-ard_walk_rev`` and ``make handoff-koshi_ard`` wrote every view of the base levels and of the revised partitions from the fourth clean run's databases, in that run's clone at 3802720 (runs/make_signoff.rst). The partitions' databases now repeat that run. ``make handoff-koshi_ard handoff-koshi_ard_rev`` then wrote every view of the partitions, the top at b31c1a5 and their revisions from this session's databases (runs/koshi_ard_mend.rst), and no view has yet been read by a tool other than the one that wrote it.

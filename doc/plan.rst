@@ -348,7 +348,7 @@ In shift mode ``test_mode`` turns on the clock bypass and the reset synchronizer
 
 Clock gating is coarse and explicit. Instances of ``ard_clock_gate`` (an ICGx1 with its SE pin on ``scan_en``) stop the decoder of an idle lane, the walk's pipeline and the packer, and ``scan_en`` opens all of them during shift.
 
-At the top the tree balances the ``clk_reg`` sinks (register file, AXI4-Lite port flops and the register reset flops) against the ``clk_core`` sinks, since data crosses both ways within a core period. The divider sits next to the ``clk_core`` root in the southern channel, so ``clk_reg`` starts one flop delay behind, and its small tree, mostly in the northern channel, is buffered up to the insertion delay of the core tree. We aim for the mean arrivals of the two clocks within 30 ps of each other, about one gate level. The partitions build their own trees. The top's tree allows for the insertion delay that each partition's timing view gives at its ``clk_core`` pin, so that the port flops on both sides of a boundary see the same edge. The tree builder can give macro clock pins a tree of their own and balance it afterwards. We keep the SRAM clock pins on the register tree instead, so that each SRAM is clocked together with the flops that feed it and read it.
+At the top the tree balances the ``clk_reg`` sinks (register file, AXI4-Lite port flops and the register reset flops) against the ``clk_core`` sinks, since data crosses both ways within a core period. The divider sits next to the ``clk_core`` root in the southern channel, so ``clk_reg`` starts one flop delay behind, and its small tree, mostly in the northern channel, is buffered up to the insertion delay of the core tree. We aim for the mean arrivals of the two clocks at the top's port registers within 30 ps of each other, about one gate level; ``scripts/measure_level.sh`` checks that figure at SS and FF, and the top's ECO balances it. The partitions build their own trees. The top's tree allows for the insertion delay that each partition's timing view gives at its ``clk_core`` pin, so that the port flops on both sides of a boundary see the same edge. The tree builder can give macro clock pins a tree of their own and balance it afterwards. We keep the SRAM clock pins on the register tree instead, so that each SRAM is clocked together with the flops that feed it and read it.
 
 Resets
 ------
@@ -499,8 +499,8 @@ Checks
      - under 8% of each level's cell area
      - cell count on each routed level
    * - clock skew and insertion delay
-     - ``clk_reg`` within 30 ps of ``clk_core``
-     - tree report on each level
+     - mean arrival of ``clk_reg`` at the top's port registers within 30 ps of ``clk_core``'s
+     - level measure of the routed top at SS and FF
    * - timing across the hierarchy
      - setup and hold slack at least 0 in both modes
      - flat timing of the routed top with the partitions' netlists and parasitics

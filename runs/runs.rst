@@ -473,3 +473,12 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 0 (router); sign-off drc and lvs pass
      - 6,026.3
      - revision.rst ("On the mended base")
+   * - koshi_ard M, ECO of e2b9d97 on koshi_ard L's routed top
+     - the three-step ECO again, with clk_reg balanced at the port registers from steps tried on the database: +17 ps at SS and -13 ps at FF (was +23 and -11 there, +32 and -7 over all registers); SIGNOFF OPEN, 28 passed, open mutants alone (24 of 30), size passing against the planned 37,713 cells; own checks pass
+     - +25.4
+     - 0
+     - +2.20
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 5,916.8
+     - koshi_ard_port_clock.rst

@@ -70,14 +70,14 @@ koshi_ard,core_area_um2,42939.6
 koshi_ard,die_area_um2,44749.7
 koshi_ard,excepted_endpoints,36
 koshi_ard,exceptions,6
-koshi_ard,hold_slack_ns,0.001269
+koshi_ard,hold_slack_ns,0.002201
 koshi_ard,max_delays_ns,1.111
 koshi_ard,period_ns,1.111
-koshi_ard,power_mw,134.136
-koshi_ard,setup_slack_ns,0.024589
+koshi_ard,power_mw,134.135
+koshi_ard,setup_slack_ns,0.025405
 koshi_ard,synth_cells,37713
 koshi_ard,timed_endpoints,37012
-koshi_ard,wire_length_um,310851
+koshi_ard,wire_length_um,310832
 koshi_ard_rev,bench_above_bound_bases_per_cycle,0.7272
 koshi_ard_rev,bench_above_bound_cycles,54301
 koshi_ard_rev,bench_cycles,10141
