@@ -22,7 +22,7 @@ Base figures of the partitions come from the fourth clean run (3802720 with 2ea8
 | SLVT share | at most 35% of cells | lane 16.0%, walk 15.8%, top 7.6% | lane 15.8%, walk 15.5%, top 7.4% |
 | hold buffers | under 8% of cell area | lane 3.35%, walk 2.47%, top 3.99% | lane 3.37%, walk 2.54%, top 4.16% |
 | `clk_reg` against `clk_core` at the port registers | within 30 ps (the plan's) | top +17 ps at SS, -13 ps at FF | top +20 ps at SS, -16 ps at FF |
-| flat timing | no negative slack across the hierarchy | FLAT PASS: setup +24.6 ps at SS, hold +1.3 ps at FF | FLAT PASS: setup +28.6 ps at SS, hold +0.3 ps at FF |
+| flat timing | no negative slack across the hierarchy | FLAT PASS: setup +25.4 ps at SS, hold +2.2 ps at FF | FLAT PASS: setup +28.6 ps at SS, hold +0.3 ps at FF |
 | scan | every chain shifts, at most 2,000 flops a chain | 12 chains of 1,205 to 1,206 flops shift at the top, and every partition chain | every chain shifts at every level |
 | four-state reset | no control output unknown after reset | pass, known from cycle 12 | same RTL |
 | lane decode rate | 6 + bins + byte renormalizations + 2 x group changes cycles a block | `lane_excess_cycles` 0 | same RTL |
