@@ -39,14 +39,17 @@ revision_reroute_ard_lane := touched
 revision_reroute_ard_walk := signal
 revision_reroute_koshi_ard := signal
 
-# The top's second round routes again only what it touched: its first round routes every signal
-# net clean, and a second full route left one M2 spacing marker beside u_lane3 through three tries
-# (runs/revision.rst)
+# The top's first round routes again every signal net but the untouched ones that reach a
+# partition's pin, which keep the base's clean wires (revision_eco.tcl, REVISION_REROUTE=partition):
+# full routes of the first round left one M2 spacing marker beside a lane's output pins through
+# three tries, on the base before the mend and on the base with the ECO of e2b9d97. The second round
+# routes again only what it touched: a second full route left such a marker beside u_lane3 through
+# three tries (runs/revision.rst)
 revision_reroute_ard_lane_1 := $(revision_reroute_ard_lane)
 revision_reroute_ard_lane_2 := $(revision_reroute_ard_lane)
 revision_reroute_ard_walk_1 := $(revision_reroute_ard_walk)
 revision_reroute_ard_walk_2 := $(revision_reroute_ard_walk)
-revision_reroute_koshi_ard_1 := $(revision_reroute_koshi_ard)
+revision_reroute_koshi_ard_1 := partition
 revision_reroute_koshi_ard_2 := touched
 
 # The top's retries end with routing obstructions outside its partitions' edges (revision_eco.tcl)

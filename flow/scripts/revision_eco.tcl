@@ -1021,22 +1021,42 @@ dict for {name net} $touched {
 
 # REVISION_REROUTE=signal removes every signal wire but the clock nets', for the case where the
 # router stops on a pin without access (DRT-1231), as the top's ECO did on nets it had not touched.
+# REVISION_REROUTE=partition does the same but keeps the wires of the nets that the round did not
+# touch and that reach a hardened partition's pin: every routing marker that the top's revision
+# has left stood at a lane's edge, beside its output pins (runs/revision.rst), where the base had
+# routed those nets clean. Should the router still stop, every signal wire is removed as for
+# "signal" and the route runs again.
 set reroute [expr {[info exists ::env(REVISION_REROUTE)] ? $::env(REVISION_REROUTE) : "touched"}]
-set wires 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { [$net isSpecial] || [dict exists $clock_db_nets $name] || [$net getSigType] in {POWER GROUND CLOCK} } {
-    continue
-  }
-  if { $reroute ne "signal" && ![dict exists $touched $name] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr wires
-  }
+if { $reroute ni {touched signal partition} } {
+  utl::error FLW 843 "Revision: REVISION_REROUTE is touched, signal or partition, not $reroute."
 }
+proc reaches_partition { net } {
+  foreach iterm [$net getITerms] {
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      return 1
+    }
+  }
+  return 0
+}
+proc remove_signal_wires { keep } {
+  set count 0
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if { [$net isSpecial] || [dict exists $::clock_db_nets $name] || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    if { ![dict exists $::touched $name] && ($keep eq "untouched" || ($keep eq "partition" && [reaches_partition $net])) } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+set wires [remove_signal_wires [dict get {touched untouched signal none partition partition} $reroute]]
 utl::info FLW 823 "Revision: [dict size $touched] nets changed, $wires wires removed ($reroute)."
 
 # insert_buffer gives a buffer and its output net the same name, which a Verilog netlist can't hold
@@ -1075,7 +1095,15 @@ proc unwired_nets {} {
 set unwired [unwired_nets]
 if { $wires > 0 || [dict size $touched] > 0 || $unwired > 0 } {
   utl::info FLW 835 "Revision: $unwired nets without a wire are routed."
-  detailed_route {*}$route_arguments
+  if { $reroute eq "partition" } {
+    if { [catch { detailed_route {*}$route_arguments } message] } {
+      set wires [remove_signal_wires none]
+      utl::warn FLW 842 "Revision: the route stopped ($message); $wires more signal wires removed, and every signal net is routed again."
+      detailed_route {*}$route_arguments
+    }
+  } else {
+    detailed_route {*}$route_arguments
+  }
   if { ![design_is_routed] } {
     utl::error FLW 825 "Revision: the design has unrouted nets."
   }
