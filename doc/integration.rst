@@ -51,7 +51,7 @@ The constraints of each mode and corner are written by ``write_sdc`` from an ope
 Figures of the views
 ^^^^^^^^^^^^^^^^^^^^
 
-The partitions' figures come from the ``make signoff`` run from a clean checkout at 3802720 (runs/make_signoff.rst, "Fourth clean run"), which the rebuild at b31c1a5 repeated exactly, and the revised lane's and walk's from the same run (runs/revision.rst, "Fourth clean run"). The top's base figures come from its layout at b31c1a5, whose RTL holds the top's core logic in reset until the partitions leave it and carries the walk's rate (runs/koshi_ard_mend.rst), with the ECO scripts of e2b9d97 (runs/koshi_ard_port_clock.rst). The top's revised figures come from its revision on that base, which is not signed off (runs/revision.rst, "On the mended base").
+The partitions' figures come from the ``make signoff`` run from a clean checkout at 3802720 (runs/make_signoff.rst, "Fourth clean run"), which the rebuild at b31c1a5 repeated exactly, and the revised lane's and walk's from the same run (runs/revision.rst, "Fourth clean run"). The top's base figures come from its layout at b31c1a5, whose RTL holds the top's core logic in reset until the partitions leave it and carries the walk's rate (runs/koshi_ard_mend.rst), with the ECO scripts of e2b9d97 (runs/koshi_ard_port_clock.rst). The top's revised figures come from its revision on that base, which is not signed off (runs/revision.rst, "On the base with the ECO of e2b9d97").
 
 .. list-table::
    :header-rows: 1
@@ -79,11 +79,11 @@ The partitions' figures come from the ``make signoff`` run from a clean checkout
    * - setup slack at SS, revision
      - +23.5 ps
      - +160.0 ps
-     - +39.7 ps
+     - +34.0 ps
    * - hold slack at FF, revision (10 ps uncertainty)
      - +5.36 ps
      - +6.17 ps
-     - +0.29 ps
+     - +2.66 ps
 
 Outline and pins
 ----------------
@@ -251,7 +251,7 @@ Both revisions keep 33 ps of setup uncertainty and 110 ps on clock nets. The rev
 Open items
 ----------
 
-- The partitions' base is signed off. The top's base at b31c1a5 passes every sign-off check but one, which stays open: its mutants check catches 24 of 30 with six survivors that change no port value in the functional mode. The hold and transition revision is not signed off: its lane passes sign-off, its walk leaves only its frozen clock root over 110 ps, and its top on the mended base meets setup and hold but leaves four pins over 110 ps (worst 124.9 ps) (runs/revision.rst). Release 1.0 has not been made.
+- The partitions' base is signed off. The top's base at b31c1a5 passes every sign-off check but one, which stays open: its mutants check catches 24 of 30 with six survivors that change no port value in the functional mode. The hold and transition revision is not signed off: its lane passes sign-off, its walk leaves only its frozen clock root over 110 ps, and its top meets setup and hold but leaves six pins over 110 ps (worst 154.8 ps) (runs/revision.rst). Release 1.0 has not been made.
 - The walk's ``clk_core`` port net exceeds the 110 ps clock transition at SS (130.1 ps). Sign-off holds it to the 150 ps data limit in the base, because the timer does not take its pins for clock pins. The top has no clock net over 110 ps in its base layout.
 - The walk's port buffers stand up to 64 um from their pins. A placement step that puts them at their pins was tried and is not in the flow yet.
 - The memories are the kit's fakeram and fakeregfile macros. Their Liberty is typical only and carries a 10% derate in every timing, so figures that rest on them are estimates. The kit gives them no layout, so their cells in the GDS are empty.

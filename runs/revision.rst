@@ -347,3 +347,45 @@ Round 1 gave 168 cells their slower twins, added 237 HB1xp67 hold buffers and sp
      - 4.16%
 
 The revision's own session had read none of the nets that it split over 110 ps, so the four pins are nets that it did not take on or that its estimate put under the limit. Own checks on the revised top: SCAN SHIFT PASS (12 chains), MEASURE PASS (``clk_reg`` +20 ps at SS and -16 ps at FF against ``clk_core`` at the port registers; SLVT 7.4%, hold buffers 4.16%), FLAT PASS (setup +28.6 ps at SS, hold +0.3 ps at FF).
+
+On the base with the ECO of e2b9d97
+-----------------------------------
+
+The top's base was built again from the same routed top with the ECO of e2b9d97, which balances ``clk_reg`` at the port registers (runs/koshi_ard_port_clock.rst), and its revision ran on it. The partitions' revisions were not run again: their databases are those of the section above, and the script change below does not reach them (they route again only touched nets, or every signal net, as before).
+
+First try, scripts of 3f4fe3c (``make koshi_ard-revision``, 12 threads, 72 minutes until it stopped). Round 1 made 710 cells and resized 636 (3.33%), moved 221 (0.55%), and routed every signal net again. Detailed routing left one M2 metal spacing marker between ``lane_feat_data[104]`` and the east edge of ``u_lane1``, at (65.394, 117.711) - (65.407, 117.729), the same place against a lane's edge as the marker of the fourth clean run (x = 65.394 to 65.407, there beside ``u_lane3``). The net runs from the lane's output pin ``feat_data[40]`` to the top's buffer ``place14465``, 1.2 um east of the lane; the round had touched neither. All three tries left the marker: a reroute of the net, a second one, and the 40 edge strips with the net routed globally again. The round stopped (``FLW-0826``) with no database, and no sign-off ran on it.
+
+Every routing marker that the top's revision has left stood beside a lane's output pins, on nets whose base wires were clean. The first round now keeps the wires of the nets that it did not touch and that reach a partition's pin, and routes every other signal net again (``REVISION_REROUTE=partition`` in mk/revision_eco.mk); should the router stop, as it did on the walk with only touched nets routed again (DRT-1231), it removes the rest of the signal wires and routes every net again.
+
+Second try, scripts of 3f6ac0c (``make koshi_ard-revision``, 12 threads, 58 minutes, the partitions' revisions not run again). Round 1 made the same edits (710 added, 636 resized, 221 moved), removed 39,246 signal wires and kept 1,085, and its detailed route ended clean, as did round 2's: 53 cells added and 30 resized, among them 48 BUFx6f beside the drivers of nets from 101 to 154 ps, and 5 HB1xp67. Against the base: 763 added and 656 resized (3.51%), 228 moved (0.56%); 41,228 cells, 6,027.4 um².
+
+``make signoff-koshi_ard_rev`` (12 threads, 20.5 minutes): SIGNOFF OPEN, 27 passed; open electrical, mutants and levels (the walk's revision). Size passed against the planned 37,713 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - on the base before this ECO (scripts of 3f4fe3c)
+     - on the base with the ECO of e2b9d97 (scripts of 3f6ac0c)
+   * - setup, func, SS / TT / FF
+     - +39.69 / +183.23 / +251.30 ps
+     - +33.99 / +170.45 / +242.99 ps
+   * - hold, func and shift, SS / TT / FF (10 ps uncertainty)
+     - +29.19 / +13.66 / +0.29 ps (func), +27.27 / +18.34 / +0.29 ps (shift)
+     - +30.70 / +14.52 / +2.66 ps (func), +26.90 / +19.84 / +2.66 ps (shift)
+   * - pins over 110 ps at SS
+     - 4, worst 124.9 ps
+     - 6: ``place13535/A`` 154.8 ps, ``u_lane2/in_data[27]`` 132.6 ps, ``eco_split_clock4518731/A`` 130.5 ps, ``eco_split_hold318769/A`` 128.3 ps, ``u_lane3/in_data[18]`` 128.0 ps, ``eco_split_clock4618732/A`` 118.4 ps
+   * - edited / moved
+     - 3.46% / 0.55%
+     - 3.51% / 0.56%
+   * - static IR drop, worst rail
+     - 1.80%
+     - 1.80%
+   * - hold buffers, SLVT
+     - 4.16%, 7.4%
+     - 4.17%, 7.4%
+
+The two worst pins are the loads of one net, ``eco_revision_drive19609_net``, which round 2 gave to a BUFx6f placed beside its old driver (``eco_revision_drive19611``); the new buffer drives the whole wire, so the wire's own slew stays. ``eco_split_hold318769/A`` sits on another such net. The round's estimate, made without the new wires, left 2 nets over 110 ps (FLW-0827), and the extraction found six pins. The ``eco_split_clock`` cells are the base ECO's splits of data nets. Own checks on the revised top: MEASURE PASS (``clk_reg`` +7 ps at SS and -22 ps at FF from ``clk_core`` at the port registers; hold buffers 4.17%, SLVT 7.4%), SCAN SHIFT PASS (12 chains), FLAT PASS (setup +28.6 ps at SS, hold +2.7 ps at FF in func).
+
+.. image:: koshi_ard_rev_routed_port_clock.png

@@ -482,3 +482,12 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 0 (router); sign-off drc and lvs pass
      - 5,916.8
      - koshi_ard_port_clock.rst
+   * - koshi_ard revision 7
+     - on koshi_ard M: first with the scripts of 3f4fe3c, round 1 stopped on one M2 spacing marker at u_lane1's edge through all three tries; then with 3f6ac0c (round 1 keeps the untouched partition-pin nets' wires) both rounds routed clean: 1,419 cells edited (3.51%), 228 moved (0.56%); SIGNOFF OPEN: electrical (6 pins over 110 ps, worst 154.8 ps), mutants as the base's, levels
+     - +34.0
+     - 0
+     - +2.66 (10 ps uncertainty)
+     - 0
+     - 0 (router, second try); sign-off drc and lvs pass
+     - 6,027.4
+     - revision.rst ("On the base with the ECO of e2b9d97")

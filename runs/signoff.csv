@@ -86,18 +86,18 @@ koshi_ard_rev,bench_top_walk_gap_cycles,0
 koshi_ard_rev,bench_workload_cycles,9159
 koshi_ard_rev,bench_workload_end_ns,11150.6
 koshi_ard_rev,bench_workload_start_ns,966.884
-koshi_ard_rev,cell_area_um2,6026.32
+koshi_ard_rev,cell_area_um2,6027.39
 koshi_ard_rev,core_area_um2,42939.6
 koshi_ard_rev,die_area_um2,44749.7
-koshi_ard_rev,edited_cells_pct,3.45978
+koshi_ard_rev,edited_cells_pct,3.50673
 koshi_ard_rev,excepted_endpoints,36
 koshi_ard_rev,exceptions,6
-koshi_ard_rev,hold_slack_ns,0.000291
+koshi_ard_rev,hold_slack_ns,0.002655
 koshi_ard_rev,max_delays_ns,1.111
-koshi_ard_rev,moved_cells_pct,0.548622
+koshi_ard_rev,moved_cells_pct,0.56345
 koshi_ard_rev,period_ns,1.111
 koshi_ard_rev,power_mw,134.378
-koshi_ard_rev,setup_slack_ns,0.039687
+koshi_ard_rev,setup_slack_ns,0.033992
 koshi_ard_rev,synth_cells,37713
 koshi_ard_rev,timed_endpoints,37012
-koshi_ard_rev,wire_length_um,314799
+koshi_ard_rev,wire_length_um,314936
