@@ -31,13 +31,11 @@ revision_flow_ard_walk :=
 revision_flow_koshi_ard := PARTITION_VIEW_DIR=rev/routed ADDITIONAL_GDS='$(revision_partition_gds)'
 revision_inputs_koshi_ard := $(revision_partition_views) $(revision_partition_gds)
 
-# The top's ECO removes every signal wire but the clock nets' before routing, as its base ECO does
-# (DRT-1231), and so does the walk's, whose first round with only the touched nets routed again
-# stopped on DRT-1231 at a flop's D pin (runs/revision.rst); the lane routes again only what the
-# ECO touched.
+# The walk's ECO removes every signal wire but the clock nets' before routing, since its first round
+# with only the touched nets routed again stopped on DRT-1231 at a flop's D pin (runs/revision.rst);
+# the lane routes again only what the ECO touched.
 revision_reroute_ard_lane := touched
 revision_reroute_ard_walk := signal
-revision_reroute_koshi_ard := signal
 
 # The top's first round routes again every signal net but the untouched ones that reach a
 # partition's pin, which keep the base's clean wires (revision_eco.tcl, REVISION_REROUTE=partition):
