@@ -255,5 +255,5 @@ Open items
 - The walk's ``clk_core`` port net exceeds the 110 ps clock transition at SS (130.1 ps). Sign-off holds it to the 150 ps data limit in the base, because the timer does not take its pins for clock pins. The top has no clock net over 110 ps in its base layout.
 - The walk's port buffers stand up to 64 um from their pins. A placement step that puts them at their pins was tried and is not in the flow yet.
 - The memories are the kit's fakeram and fakeregfile macros. Their Liberty is typical only and carries a 10% derate in every timing, so figures that rest on them are estimates. The kit gives them no layout, so their cells in the GDS are empty.
-- ``make handoff-ard_lane handoff-ard_walk handoff-ard_lane_rev handoff-ard_walk_rev`` and ``make handoff-koshi_ard`` wrote every view of the base levels and of the revised partitions from the fourth clean run's databases, in that run's clone at 3802720 (runs/make_signoff.rst). The partitions' databases now repeat that run. ``make handoff-koshi_ard handoff-koshi_ard_rev`` then wrote every view of the partitions, the top at b31c1a5 and their revisions from this session's databases (runs/koshi_ard_mend.rst), and no view has yet been read by a tool other than the one that wrote it.
+- ``make handoff-ard_lane handoff-ard_walk handoff-ard_lane_rev handoff-ard_walk_rev`` and ``make handoff-koshi_ard`` wrote every view of the base levels and of the revised partitions from the fourth clean run's databases, in that run's clone at 3802720 (runs/make_signoff.rst). The partitions' databases now repeat that run. ``make handoff-koshi_ard handoff-koshi_ard_rev`` at 4f41d55 then wrote every view of the partitions, the top with the ECO of e2b9d97 and their revisions from the databases of runs/koshi_ard_port_clock.rst and runs/revision.rst ("On the base with the ECO of e2b9d97"), and no view has yet been read by a tool other than the one that wrote it.
 - The chain order file and a scan description for the pattern tools are not among the hand-off views.

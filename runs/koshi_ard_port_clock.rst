@@ -86,3 +86,8 @@ Own checks and the clock nets
 -----------------------------
 
 On the new base database: SCAN SHIFT PASS (12 chains, longest 1,206 flops, 1,246 shift cycles), MEASURE PASS (above), FLAT PASS (``scripts/flat_timing.sh`` with the partitions' netlists and parasitics: func setup +25.4 ps at SS, hold +2.2 ps at FF; shift hold +20.4 ps at SS and +4.5 ps at FF). ``scripts/revision_estimate.sh koshi_ard`` (2.5 minutes) found no clock net over 110 ps at SS, TT or FF, where run J's layout had the trunk ``clknet_3_3_0_clk_core_regs`` at 112.0 ps; the slowest pin at SS, ``eco_split_clock4118727/A`` at 148 ps, is on a data net that the clock step split (the step names its buffers after itself), and a separate read of every input pin over 110 ps at SS with the clocks that reach it found no clock pin among them. The same estimate puts the revision at 174 edits (0.43%), 16 hold endpoints under the revision's margin and 158 data nets between 110 and 148 ps at SS.
+
+Hand-off views
+--------------
+
+``make handoff-koshi_ard handoff-koshi_ard_rev`` at 4f41d55 (14 minutes, 2 jobs) wrote the GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of every level and revision into build/handoff, the top's from this database and its revision's from the database of runs/revision.rst ("On the base with the ECO of e2b9d97"). No view has been read by another tool.

@@ -38,7 +38,7 @@ Base figures of the partitions come from the fourth clean run (3802720 with 2ea8
 - The walk's revision: its clock root, which it freezes, stays over 110 ps (130.9 ps); its data pins are met.
 - The walk's `clk_core` port net exceeds 110 ps (130.1 ps at SS), which sign-off holds to the data limit in the base; the top has no clock net over 110 ps on its base layout (`scripts/revision_estimate.sh`, runs/koshi_ard_port_clock.rst). The revision freezes the tree, so the walk's net must be mended in the base (signoff/pending); a buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to survive DRT-1231 first.
 - The walk's port buffers stand away from their pins, and the walk's base ECO names its cells (runs/ard_walk_route.rst).
-- The hand-off views were written from this session's databases by `make handoff-koshi_ard handoff-koshi_ard_rev`; no other tool has read them.
+- The hand-off views of every level and revision were written by `make handoff-koshi_ard handoff-koshi_ard_rev` at 4f41d55 from the databases that these figures come from; no other tool has read them.
 - Release 1.0: a whole `make signoff RELEASE=1` from a clean checkout, once the open items above are closed.
 
 ## Building and testing
