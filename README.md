@@ -2,11 +2,11 @@
 
 koshi-ard is the aligned-read decoder of a genomic storage card controller. Compressed blocks and reference data arrive on a 128-bit AXI4-Stream. Four lanes decode the blocks with the MQ binary arithmetic decoder of JPEG 2000 into feature words, a reference walk copies each read's span out of a 32,768-base window and applies its edits, and the reads leave as bases with qualities on a 256-bit AXI4-Stream. Registers sit on a 32-bit AXI4-Lite port. The block is built in ASAP7 at 900 MHz with OpenROAD-flow-scripts as three levels: the lane (`ard_lane`, placed four times), the reference walk (`ard_walk`) and the top (`koshi_ard`), 134.4 x 333.1 um with 16 SRAM macros.
 
-<img src="runs/koshi_ard_routed_mend.png" alt="The routed top at b31c1a5: four lanes on the west edge, the walk on the east, the packer in the north strip" width="160">
+<img src="runs/koshi_ard_routed_port_clock.png" alt="The routed top of b31c1a5 after its ECO: four lanes on the west edge, the walk on the east, the packer in the north strip" width="160">
 
 The base revision (standard SKU) is built from the RTL of b31c1a5, which holds the top's core logic in reset until the partitions leave it and lets the top's links carry the walk's full rate (runs/koshi_ard_mend.rst). The lane and the walk pass sign-off (SIGNOFF PASS). The top passes every sign-off check but one, its mutants check, which catches 24 of 30 where sign-off could not decide its six survivors, each of which changes no port value (two of them proved); it is listed as open (runs/koshi_ard_port_clock.rst). Flat timing, the scan shift simulation, the four-state simulation and the level measures pass on the base databases.
 
-The hold and transition revision (long-life SKU) is a scripted ECO in two rounds on the base databases (runs/revision.rst). Rebuilt in the same session, its lane passes sign-off, and its walk meets timing and every check but electrical, where only its frozen clock root (130.9 ps) stays over 110 ps, a miss of the base's clock tree. The top's revision, on the base above, routes clean in both rounds and meets setup and hold with 10 ps of hold uncertainty; sign-off leaves it open on six pins over 110 ps (worst 154.8 ps), on the base's mutants item and on the walk's revision. The revision is not signed off, and release 1.0 has not been made.
+The hold and transition revision (long-life SKU) is a scripted ECO in two rounds on the base databases (runs/revision.rst). Its lane passes sign-off, and its walk meets timing and every check but electrical, where only its frozen clock root (130.9 ps) stays over 110 ps, a miss of the base's clock tree. The top's revision, on the base above, routes clean in both rounds and meets setup and hold with 10 ps of hold uncertainty; sign-off leaves it open on six pins over 110 ps (worst 154.8 ps), on the base's mutants item and on the walk's revision. The revision is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
