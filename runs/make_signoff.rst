@@ -456,11 +456,96 @@ The revision
 
 The stage times of the run are in build/stage_times.txt; the table above gives each phase. The partitions' hand-off views (``make handoff-ard_lane handoff-ard_walk handoff-ard_lane_rev handoff-ard_walk_rev``) and the top's (``make handoff-koshi_ard``) were written from the run's databases in the run's clone while the top's revision ran; their sources.tsv says "with local changes", which is the emptied release flag of mk/signoff.mk.
 
+Fifth clean run, at 301bc4e
+---------------------------
+
+A fifth ``make signoff`` ran in a fresh clone at 301bc4e with an empty build folder, from 13:26 UTC on 2026-12-25, with nothing else of weight on the machine (a CI run of ``.ci/run`` took its first 20 minutes at nice 10). It is the first whole run of the top's RTL of b31c1a5, its ECO scripts of e2b9d97 and the revision scripts of 3f6ac0c. The clone lay outside the project's usual folder, so sign-off's lock comparison had nothing to read and counts as not applicable in each verdict below (one check fewer than in the records of the other runs).
+
+.. list-table:: Phases (build/stage_times.tsv of the run, minutes from its start)
+   :header-rows: 1
+
+   * - phase
+     - start
+     - end
+     - status
+   * - syntheses, side by side
+     - 0.0
+     - 1.0
+     - ok
+   * - ard_lane placement, tree to GDS, abstract
+     - 0.9
+     - 27.5
+     - ok
+   * - ard_lane sign-off
+     - 27.5
+     - 38.1
+     - SIGNOFF PASS, 27 passed
+   * - ard_lane revision and its sign-off
+     - 27.5
+     - 61.9
+     - SIGNOFF PASS, 28 passed
+   * - ard_walk placement, tree to GDS, ECO, abstract
+     - 1.0
+     - 62.3
+     - ok
+   * - ard_walk sign-off
+     - 62.3
+     - 88.8
+     - SIGNOFF PASS, 27 passed
+   * - ard_walk revision and its sign-off
+     - 62.3
+     - 175.8
+     - SIGNOFF OPEN, 27 passed; electrical open (its clock root)
+   * - koshi_ard placement
+     - 62.3
+     - 71.4
+     - ok
+   * - koshi_ard tree to GDS (detailed route 30.7)
+     - 71.4
+     - 124.8
+     - ok
+   * - koshi_ard ECO: clock, hold and setup steps
+     - 124.8
+     - 221.8
+     - ok
+   * - koshi_ard sign-off
+     - 221.8
+     - 257.0
+     - SIGNOFF OPEN, 27 passed; mutants open
+   * - koshi_ard revision, both rounds
+     - 221.8
+     - 293.8
+     - ok
+   * - koshi_ard revision sign-off
+     - 293.8
+     - 314.3
+     - SIGNOFF OPEN, 26 passed; electrical, mutants and levels open
+   * - own checks
+     - 314.3
+     - 325.5
+     - ok: all passed
+
+The run took 325.5 minutes, 5.4 hours. The top's steps ran slower than in the fourth run: the ECO took 97 minutes, and the top's routing 31, while the walk's revision and the top's sign-off and revision ran beside them.
+
+Every sign-off of the run wrote runs/signoff.csv (``--record``), and the file came out byte-identical to the committed one at 301bc4e, for all six configurations. So the figures of the README, of runs/koshi_ard_port_clock.rst and of runs/revision.rst ("On the base with the ECO of e2b9d97") were made again from committed files alone. Some of them, read from the run's report.json:
+
+- koshi_ard: setup +25.405 ps at SS in the functional mode, worst slew 148 ps at ``eco_split_clock4118727/A``, static IR drop 1.77% on VDD, 31,566 own cells. Mutants: 24 of 30 caught again with signoff 1.6d, and no survivor decided, so the 'tool:' row stays as it is.
+- koshi_ard_rev: setup +33.99 ps at SS, hold +2.66 ps at FF. The same 6 pins are over 110 ps at SS, the worst ``place13535/A`` at 154.8 ps. The ECO's hold step read ``clk_reg`` 132.8 ps early at SS and 89.9 ps early at FF, and it put in the same three BUFx4 and two BUFx2. The revision's two rounds made the same 763 added and 656 resized cells, and moved the same 228.
+- ard_walk_rev: the same 3 clock-root pins over 110 ps, the worst ``clkbuf_0_clk_core/A`` at 130.9 ps.
+
+The own checks passed on the run's databases (``make -j4 checks check-flat-timing checks-rev check-flat-timing-rev check-mutant-proofs``):
+
+- FOUR-STATE PASS, 4 runs;
+- SCAN SHIFT PASS at every level and revision;
+- MEASURE PASS at every level and revision. ``clk_reg`` from ``clk_core`` at the top's port registers read +17 / -13 ps at SS / FF on the base and +7 / -22 ps on the revision;
+- FLAT PASS on the base and on the revision;
+- the two mutant proofs passed. The harness's deliberately free ``test_mode`` variant failed, as the script expects, and is not counted.
+
 Open
 ----
 
-- The top's revision has had no database from ``make signoff``: its first round stopped on one routing violation in the fourth clean run. A third retry with routing obstructions outside the partitions' edges cleared the marker in a trial but not as scripted (runs/revision.rst, "Fourth clean run").
-- The top's hold buffers take 7.79% of its cell area, close to the 8% bar, and the revision adds more.
+- No ``make signoff RELEASE=1`` has run. The revision is not signed off: the walk's revision is open on its clock root, and the top's on 6 pins over 110 ps, on mutants and on the walk's revision (signoff/pending).
+- The top's mutants check catches 24 of 30 and leaves six survivors undecided. This is a 'tool:' row, and signoff 1.6d gave the same result in the fifth clean run.
 - The walk's port buffers still stand away from their pins, and the walk's ECO names its cells (runs/ard_walk_route.rst).
-- Two clock nets exceed 110 ps, which sign-off holds to the data limit (signoff/pending). A buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to route again every signal net when it meets DRT-1231, as the revision's ECO does.
-- Why the top's build differs from run K's was not traced; the first and the fourth clean runs built the same top.
+- The walk's clock port net is over 110 ps, and sign-off holds it to the data limit (signoff/pending, clock_net_slew). A buffer at the walk's clock port (cdbdb4b) would need the walk's base ECO to route every signal net again when it meets DRT-1231, as the revision's ECO does.
+- Why the top's build differed from run K's was not traced. The first and the fourth clean runs built the same top.

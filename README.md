@@ -10,7 +10,7 @@ The hold and transition revision (long-life SKU) is a scripted ECO in two rounds
 
 ## Targets and results
 
-Base figures of the partitions come from the fourth clean run (3802720 with 2ea8ee1's plain sign-off) and were repeated exactly by the rebuild at b31c1a5; the top's come from its layout at b31c1a5 with the ECO scripts of e2b9d97 (runs/koshi_ard_port_clock.rst, runs/signoff.csv). Revision figures of the lane and the walk come from the fourth clean run (revision scripts of 64088e5) and were repeated by the rebuild; the top's come from its revision on the base above with the revision scripts of 3f6ac0c (runs/revision.rst). Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
+Every figure below was made again, to the last digit of sign-off's record, by the fifth clean run of `make signoff` at 301bc4e, from an empty build folder and committed files alone (runs/make_signoff.rst). The partitions' base figures first came from the fourth clean run (3802720 with 2ea8ee1's plain sign-off). The top's come from its layout of the RTL of b31c1a5 with the ECO scripts of e2b9d97 (runs/koshi_ard_port_clock.rst, runs/signoff.csv). The revision figures of the lane and the walk come from the revision scripts of 64088e5, and the top's from the revision scripts of 3f6ac0c on the base above (runs/revision.rst). Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
 
 | target | specification | base (lane, walk: fourth clean run; top: b31c1a5, ECO of e2b9d97) | revision (lane, walk: fourth clean run; top: on that base, scripts of 3f6ac0c) |
 |---|---|---|---|
