@@ -176,11 +176,8 @@ lassign [origin_figures] origin_added origin_resized origin_moved
 utl::info FLW 831 [format "Revision round %d: %d base cells, %d added, %d resized and %d moved before this round." \
   $round $origin_cells $origin_added $origin_resized $origin_moved]
 
-# Cells before the ECO
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Cells and net pins before the ECO, taken again before each repair pass of the second round;
+# round_before keeps the first, which the table of edits compares against
 proc net_pins { net } {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -188,12 +185,20 @@ proc net_pins { net } {
   }
   lsort $pins
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set pins_before [$net getName] [net_pins $net]
+proc take_snapshot {} {
+  set ::before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set ::pins_before [dict create]
+  foreach net [$::block getNets] {
+    if { ![$net isSpecial] } {
+      dict set ::pins_before [$net getName] [net_pins $net]
+    }
   }
 }
+take_snapshot
+set round_before $before
 
 # Clock network, frozen
 # Every net from each clock's sources through buffers, inverters, clock gates and the divider's
@@ -458,34 +463,42 @@ global_route -start_incremental
 # cannot time it: on the lane's first trial the lighter driver brought a register file input 6 ps
 # closer to hold than this session could show, and on the top's first revision a split made the
 # paths into the packer's entries 23 ps faster. The second round times them on their new wires.
-set slow_nets {}
-foreach net [get_nets *] {
-  set name [get_full_name $net]
-  if { [dict exists $clock_nets $name] } {
-    continue
+proc data_nets_over { limit } {
+  set found {}
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    if { [dict exists $::clock_nets $name] } {
+      continue
+    }
+    set dbnet [sta::sta_to_db_net $net]
+    if { $dbnet eq "NULL" || [$dbnet isSpecial] || [$dbnet getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set slew [net_slew $net]
+    if { $slew > $limit } {
+      lappend found [list $name $slew]
+    }
   }
-  set dbnet [sta::sta_to_db_net $net]
-  if { $dbnet eq "NULL" || [$dbnet isSpecial] || [$dbnet getSigType] ne "SIGNAL" } {
-    continue
-  }
-  set slew [net_slew $net]
-  if { $slew > $slew_select } {
-    lappend slow_nets [list $name $slew]
-  }
+  lsort -real -decreasing -index 1 $found
 }
+set slow_nets [data_nets_over $slew_select]
 utl::info FLW 803 [format "Revision: %d data nets over %.1f ps." [llength $slow_nets] $slew_select]
 
 # Room beside each cell in its row, fill removed. A stronger cell that does not fit where it stands
 # is legalized elsewhere and counts as moved, so such resizes stop at half the move budget and
 # later nets are split instead (the first trial on the lane moved 41 of its 68 resized drivers).
-set rows [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ni {CORE CORE_WELLTAP} } {
-    continue
+proc cell_rows {} {
+  set rows [dict create]
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] getType] ni {CORE CORE_WELLTAP} } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
   }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+  return $rows
 }
+set rows [cell_rows]
 proc fits_in_place { inst master } {
   set box [$inst getBBox]
   set right [expr {[$box xMin] + [[$::db findMaster $master] getWidth]}]
@@ -502,15 +515,44 @@ set expected_moves 0
 
 set resized_for_slew 0
 set split_count 0
-foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
-  lassign $entry name worst_before
+# Partitions and macros, where no buffer can stand
+set block_boxes {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc in_block { x y } {
+  foreach box $::block_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 } {
+      return 1
+    }
+  }
+  return 0
+}
+# 0 in the edits of part 1, the number of the pass in part 4
+set repair_pass 0
+
+# One data net over the selection, with its worst slew before the edit: its driver resized, or a
+# buffer that takes some or all of its loads
+proc repair_slew_net { name worst_before } {
+  global block db dbu round slew_target port_slew_target rows move_allowance expected_moves \
+    resized_for_slew split_count split_buffer split_buffer_large setup_floor repair_pass slew_select
   set net [get_nets $name]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
   set target $slew_target
   if { [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] } {
     set target $port_slew_target
   }
+  # A repair pass of the second round times each net on its routed extraction, not on an estimate,
+  # so a resized driver is held to the selection of routed wires (part 4)
+  if { $repair_pass > 0 } {
+    set target $slew_select
+  }
   set done 0
+  set best {}
   if { [llength $driver] == 1 && [editable [get_cells -of_objects $driver]] } {
     set cell [get_cells -of_objects $driver]
     set master [get_property $cell ref_name]
@@ -544,6 +586,9 @@ foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
       }
       if { $after <= $slew_target && $upstream_ok } {
         set fallback [list $stronger $moves $after]
+      }
+      if { $upstream_ok && ($best eq "" || $after < [lindex $best 2]) } {
+        set best [list $stronger $moves $after]
       }
     }
     if { !$done && [llength $fallback] } {
@@ -584,7 +629,7 @@ foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
       incr split_count
       utl::info FLW 832 [format "Revision: %s (%s) at input port %s ahead of its %d loads, %.1f ps." \
         $buffer $split_buffer $name [llength $loads] $worst_before]
-      continue
+      return
     }
     set output_ports [get_ports -quiet -of_objects $net -filter "direction == output"]
     if { [llength $loads] == 0 && [llength $driver] == 1 && [llength $output_ports] == 1 } {
@@ -608,22 +653,103 @@ foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
       edit $buffer added
       incr split_count
       utl::info FLW 834 [format "Revision: %s (%s) at output port %s, %.1f ps." $buffer $split_buffer $name $worst_before]
-      continue
+      return
     }
     if { [llength $loads] == 0 || [llength $driver] != 1 } {
       utl::warn FLW 805 [format "Revision: %s at %.1f ps has no stronger driver and no load to split off." $name $worst_before]
-      continue
+      return
     }
     # The farther half of the loads goes to a buffer at their centre, and the nearer half stays on
     # the driver. On the walk's first revision a buffer that took every load of a net was left with
     # 57 of them at 145 ps. A single load gets a buffer half-way to it.
     lassign [pin_location $driver] dx dy
+    # The second round times routed wires, so a net of a few loads that no stronger driver brings
+    # under the target is either its driver's or its wire's. Where the driver's own pin is over the
+    # target, the driver is too weak for the load: on the walk's second attempt a split half-way to
+    # the farther of two loads left such a weak driver's net at 116.5 ps once routed (102.1 ps
+    # before), and a buffer beside the driver that takes every load left no data pin over 110 ps
+    # in the flow's final report on that first round's database. Where the driver's pin meets the
+    # target and its loads do not, the slew comes from the wire, and a buffer beside the driver
+    # drives that same wire again: on the top's revision three such buffers left their loads at
+    # 154.8, 128.0 and 118.4 ps on the routed extraction (107.3, 147.7 and 129.8 ps before). That
+    # wire is split along its length.
+    set driver_slew [pin_slew $driver]
+    if { $round == 2 && [llength $loads] <= 3 && $driver_slew <= $slew_target } {
+      # A buffer near the middle of the way from the driver to its farthest load takes every load at
+      # least as far from the driver, so that each wire is about half the old one and no load is
+      # served back along it
+      set far_distance -1
+      set by_distance {}
+      foreach pin $loads {
+        lassign [pin_location $pin] px py
+        set distance [expr {abs($px - $dx) + abs($py - $dy)}]
+        lappend by_distance [list $pin $distance]
+        if { $distance > $far_distance } {
+          set far_distance $distance
+          set fx $px
+          set fy $py
+        }
+      }
+      # A buffer can't stand inside a partition or a macro, where the legalizer would take it to the
+      # nearest row, at one end of the wire: on the top's revision three such buffers, meant for the
+      # middle of a wire across a lane, stood beside their driver or their load, and their nets
+      # stayed at 111.0 to 125.8 ps. So the buffer takes the point nearest the middle of the line
+      # from the driver to the farthest load that lies outside every block, within its middle half.
+      set share ""
+      for { set step 0 } { $step <= 12 } { incr step } {
+        foreach t [list [expr {0.5 - 0.02 * $step}] [expr {0.5 + 0.02 * $step}]] {
+          if { $share eq "" && ![in_block [expr {$dx + $t * ($fx - $dx)}] [expr {$dy + $t * ($fy - $dy)}]] } {
+            set share $t
+          }
+        }
+      }
+      if { $share eq "" } {
+        # The wire crosses a block for more than half its length, so no buffer shortens it much,
+        # and its driver takes the stronger cell that leaves the net the lowest slew
+        if { [llength $best] && [lindex $best 2] < $worst_before - 1.0 } {
+          lassign $best stronger moves after
+          set cell [get_cells -of_objects $driver]
+          set master [get_property $cell ref_name]
+          replace_cell $cell [lib_cell $stronger]
+          edit [get_full_name $cell] resized
+          incr resized_for_slew
+          incr expected_moves $moves
+          if { !$moves } {
+            set inst [sta::sta_to_db_inst $cell]
+            set box [$inst getBBox]
+            dict set rows [$box yMin] [lmap other [dict get $rows [$box yMin]] {
+              expr {[lindex $other 2] eq [$inst getName] ? [list [$box xMin] [$box xMax] [$inst getName]] : $other}
+            }]
+          }
+          utl::info FLW 850 [format "Revision: the wire of %s crosses a block, so %s goes from %s to %s, %.1f to %.1f ps%s." \
+            $name [get_full_name $cell] $master $stronger $worst_before $after [expr {$moves ? ", to be moved" : ""}]]
+        } else {
+          utl::warn FLW 851 [format "Revision: the wire of %s crosses a block and no stronger driver lowers its %.1f ps." $name $worst_before]
+        }
+        return
+      }
+      set x [expr {$dx + $share * ($fx - $dx)}]
+      set y [expr {$dy + $share * ($fy - $dy)}]
+      set taken {}
+      foreach entry $by_distance {
+        if { [lindex $entry 1] >= $share * $far_distance } {
+          lappend taken [lindex $entry 0]
+        }
+      }
+      insert_buffer -buffer_cell [lib_cell $split_buffer] -load_pins $taken -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+        -buffer_name eco_revision_wire -net_name eco_revision_wire
+      set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $taken 0]] -filter "direction == output"]]]
+      edit $buffer added
+      incr split_count
+      set setup [get_property [get_pins $buffer/Y] slack_max]
+      if { $setup < $setup_floor } {
+        utl::warn FLW 828 [format "Revision: the split of %s leaves %.1f ps of setup in this session." $name $setup]
+      }
+      utl::info FLW 844 [format "Revision: %s (%s) along the wire of %s, %.1f um from its driver (%.0f%% of the way to its farthest load), takes %d of its %d loads, %.1f ps (%.1f ps at the driver)." \
+        $buffer $split_buffer $name [expr {$share * $far_distance / $dbu}] [expr {100.0 * $share}] [llength $taken] [llength $loads] $worst_before $driver_slew]
+      return
+    }
     if { $round == 2 && [llength $loads] <= 3 } {
-      # The second round times routed wires, so a net of a few loads still over the selection is
-      # its wire's: on the walk's second attempt a split half-way to the farther of two loads left
-      # the weak driver's net at 116.5 ps once routed (102.1 ps before). A buffer beside the driver
-      # takes every load there, so that the driver sees one input and a short wire. On that same
-      # first round's database this left no data pin over 110 ps in the flow's final report.
       insert_buffer -buffer_cell [lib_cell $split_buffer] -load_pins $loads -location [list [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}]] \
         -buffer_name eco_revision_drive -net_name eco_revision_drive
       set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]
@@ -635,7 +761,7 @@ foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
       }
       utl::info FLW 840 [format "Revision: %s (%s) beside the driver of %s takes its %d loads, %.1f ps." \
         $buffer $split_buffer $name [llength $loads] $worst_before]
-      continue
+      return
     }
     set by_distance {}
     foreach pin $loads {
@@ -671,6 +797,9 @@ foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
       $buffer $buffer_cell $x $y [llength $far] [llength $loads] $name $worst_before]
   }
 }
+foreach entry [lsort -real -decreasing -index 1 $slow_nets] {
+  repair_slew_net {*}$entry
+}
 utl::info FLW 807 "Revision: $resized_for_slew drivers resized ($expected_moves to be moved) and $split_count nets split for slew."
 set over_limit 0
 set over_target 0
@@ -682,8 +811,11 @@ foreach entry $slow_nets {
     incr over_target [expr {$slew > $slew_target}]
   }
 }
-utl::info FLW 827 [format "Revision: of those nets %d stay over %.0f ps and %d over %.1f ps in this session (split nets without their new wires)." \
-  $over_limit $slew_limit $over_target $slew_target]
+# The second round reads what it leaves over the limit on its routed extraction instead (part 4)
+if { $round == 1 } {
+  utl::info FLW 827 [format "Revision: of those nets %d stay over %.0f ps and %d over %.1f ps in this session (split nets without their new wires)." \
+    $over_limit $slew_limit $over_target $slew_target]
+}
 
 # 2. Hold at both corners with the revision's uncertainty
 # The endpoints under the margin in this session, which times the flow SDC (the functional mode with
@@ -938,7 +1070,7 @@ proc write_edits {} {
   puts $table "# instance\tedit\tmaster before this round\tmaster"
   dict for {name kind} $::edits {
     set inst [sta::sta_to_db_inst [get_cells $name]]
-    set base_master [expr {[dict exists $::before [$inst getName]] ? [lindex [dict get $::before [$inst getName]] 0] : "-"}]
+    set base_master [expr {[dict exists $::round_before [$inst getName]] ? [lindex [dict get $::round_before [$inst getName]] 0] : "-"}]
     puts $table "$name\t$kind\t$base_master\t[[$inst getMaster] getName]"
   }
   close $table
@@ -962,20 +1094,23 @@ if { $origin_added + $origin_resized > $edit_budget } {
 }
 
 # Placement of new and resized cells, every other cell locked
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc place_edits {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::before $name] && [lindex [dict get $::before $name] 0] eq [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+place_edits
 
 # Moved cells of the base, a resized or removed one included
 lassign [origin_figures] origin_added origin_resized moved
@@ -987,37 +1122,41 @@ if { $moved > $move_budget } {
 
 # Nets to route again: those whose pins changed, and those of new, moved or resized cells, but a
 # same-footprint twin in place keeps its wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] } {
-    lassign [dict get $before $name] master location
-    if { $location eq [$inst getLocation] && ($master eq [[$inst getMaster] getName]
-         || [shapes [$db findMaster $master]] eq [shapes [$inst getMaster]]) } {
+proc touched_nets {} {
+  set touched [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $::before $name] } {
+      lassign [dict get $::before $name] master location
+      if { $location eq [$inst getLocation] && ($master eq [[$inst getMaster] getName]
+           || [shapes [$::db findMaster $master]] eq [shapes [$inst getMaster]]) } {
+        continue
+      }
+    }
+    if { ![is_standard_cell $inst] } {
       continue
     }
-  }
-  if { ![is_standard_cell $inst] } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if { ![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]) } {
-    dict set touched $name $net
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if { ![$net isSpecial] && (![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]) } {
+      dict set touched $name $net
+    }
   }
-}
-dict for {name net} $touched {
-  if { [dict exists $clock_db_nets $name] } {
-    utl::error FLW 822 "Revision: the ECO changed the clock net $name."
+  dict for {name net} $touched {
+    if { [dict exists $::clock_db_nets $name] } {
+      utl::error FLW 822 "Revision: the ECO changed the clock net $name."
+    }
   }
+  return $touched
 }
+set touched [touched_nets]
 
 # REVISION_REROUTE=signal removes every signal wire but the clock nets', for the case where the
 # router stops on a pin without access (DRT-1231), as the top's ECO did on nets it had not touched.
@@ -1060,18 +1199,21 @@ set wires [remove_signal_wires [dict get {touched untouched signal none partitio
 utl::info FLW 823 "Revision: [dict size $touched] nets changed, $wires wires removed ($reroute)."
 
 # insert_buffer gives a buffer and its output net the same name, which a Verilog netlist can't hold
-set instance_names [dict create]
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if { [dict exists $instance_names [$net getName]] } {
-    $net rename [$net getName]_net
-    incr renamed
+proc rename_nets {} {
+  set instance_names [dict create]
+  foreach inst [$::block getInsts] {
+    dict set instance_names [$inst getName] 1
   }
+  set renamed 0
+  foreach net [$::block getNets] {
+    if { [dict exists $instance_names [$net getName]] } {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  utl::info FLW 824 "Revision: $renamed nets renamed apart from their buffers."
 }
-utl::info FLW 824 "Revision: $renamed nets renamed apart from their buffers."
+rename_nets
 
 # Routing
 global_route -end_incremental
@@ -1093,7 +1235,8 @@ proc unwired_nets {} {
   return $count
 }
 set unwired [unwired_nets]
-if { $wires > 0 || [dict size $touched] > 0 || $unwired > 0 } {
+set routed [expr {$wires > 0 || [dict size $touched] > 0 || $unwired > 0}]
+if { $routed } {
   utl::info FLW 835 "Revision: $unwired nets without a wire are routed."
   if { $reroute eq "partition" } {
     if { [catch { detailed_route {*}$route_arguments } message] } {
@@ -1225,6 +1368,171 @@ if { [detailed_route_num_drvs] > 0 } {
     exit 0
   }
   utl::error FLW 826 "Revision: [detailed_route_num_drvs] routing violations are left."
+}
+
+# 4. Transition on the routed extraction (second round)
+# The edits above are timed without their new wires, and the router moves wires that they did not
+# touch: on the top's revision the second round's new wires beside one of the first round's nets
+# took it from 16.5 to 22.0 fF, and its load from under 100 ps in this session to 130.5 ps at
+# sign-off. So the second round extracts its routed database as the flow's final report does and
+# reads every data net on that extraction. Each net still over 110 ps goes through the edits of
+# part 1 once more (a driver resized, or a buffer; a net whose slew comes from its wire split along
+# it), the new and resized cells are placed, and only the nets that they touch are routed again.
+# Where that route stops or leaves a violation, the clean database from before the pass, written
+# with fill, stands as the round's result. The pass does not repair hold: its hold is what the
+# final report and sign-off read.
+#
+# The extraction and the reading run in a session of their own on a copy of the database. The
+# flow's final report extracts only after it has written its database, since the extractor
+# rewrites the wires that it reads into ordered paths: on the lane's second round a database written
+# after an extraction in this session differed from the one written without it on M2 to M5 of the
+# GDS. And this session's timer did not take the extraction after a pass: on a trial of the top's
+# second round it read a net at 121.7 ps, its slew before the pass, where a session of its own read
+# 42.5 ps on the same database and extraction. So there is one pass, whose edits are chosen on the
+# first extraction, which this session reads correctly (its figures matched a session of its own).
+proc read_extraction { label } {
+  if { ![env_var_exists_and_non_empty RCX_RULES] } {
+    utl::error FLW 845 "Revision: RCX_RULES is not set, so the routed database can't be extracted."
+  }
+  set stem $::env(OBJECTS_DIR)/revision_extraction_$label
+  file delete -force $stem.spef $stem.over
+  write_db $stem.odb
+  set stream [open $stem.tcl w]
+  puts $stream "source \$::env(SCRIPTS_DIR)/util.tcl"
+  puts $stream "source_env_var_if_exists PLATFORM_TCL"
+  puts $stream "source \$::env(SCRIPTS_DIR)/read_liberty.tcl"
+  puts $stream [list read_db $stem.odb]
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $stream [list write_spef $stem.spef]
+  # The same timing as this session's: the extraction before and after the revision's flow SDC
+  puts $stream "source \$::env(PLATFORM_DIR)/setRC.tcl"
+  set read_spef [join [lmap corner $::env(CORNERS) {list read_spef -corner $corner $stem.spef}] \n]
+  puts $stream $read_spef
+  puts $stream "set ::clock_tree_built 1"
+  puts $stream [list read_sdc $::env(REVISION_SDC)]
+  puts $stream "set_propagated_clock \[all_clocks\]"
+  puts $stream "sta::set_analysis_type_cmd on_chip_variation"
+  puts $stream "sta::set_recovery_removal_checks_enabled 1"
+  puts $stream "sta::set_gated_clk_checks_enabled 1"
+  puts $stream $read_spef
+  foreach name {pin_slew net_slew data_nets_over} {
+    puts $stream [list proc $name [info args $name] [info body $name]]
+  }
+  puts $stream [list set ::clock_nets [dict map {name net} $::clock_nets {set net 1}]]
+  puts $stream [list set over_file $stem.over]
+  puts $stream [list set over_limit $::slew_limit]
+  puts $stream {set stream [open $over_file w]}
+  puts $stream {foreach entry [data_nets_over $over_limit] { puts $stream [join $entry \t] }}
+  puts $stream {close $stream}
+  puts $stream "report_worst_slack -max"
+  puts $stream "report_worst_slack -min"
+  close $stream
+  set openroad [expr {[env_var_exists_and_non_empty OPENROAD_EXE] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
+  if { [catch { exec $openroad -no_init -exit $stem.tcl >& $stem.log } message]
+       || ![file exists $stem.spef] || [file size $stem.spef] == 0 || ![file exists $stem.over] } {
+    utl::error FLW 849 "Revision: the extraction of the routed database ($label) failed; see $stem.log."
+  }
+  file delete $stem.odb
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $stem.spef
+  }
+  # The data nets over the limit, as the session of its own timed them
+  set over {}
+  set stream [open $stem.over]
+  while { [gets $stream line] >= 0 } {
+    lassign [split $line \t] name slew
+    if { ![string is double -strict $slew] } {
+      utl::error FLW 852 "Revision: $stem.over has a line that is not a net and its slew: $line"
+    }
+    lappend over [list $name $slew]
+  }
+  close $stream
+  return $over
+}
+proc report_over { pass over } {
+  set worst none
+  if { [llength $over] } {
+    set worst [format "the worst %s at %.1f ps" {*}[lindex $over 0]]
+  }
+  utl::info FLW 827 [format "Revision round 2, pass %d: %d data nets over %.0f ps on the routed extraction, at either corner (%s)." \
+    $pass [llength $over] $::slew_limit $worst]
+  foreach entry $over {
+    utl::info FLW 846 [format "Revision: %s at %.1f ps on the routed extraction." {*}$entry]
+  }
+}
+if { $round == 2 } {
+  set repair_passes 1
+  set pass 0
+  set over [read_extraction pass0]
+  report_over $pass $over
+  while { [llength $over] && $pass < $repair_passes } {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    set kept $eco_dir/6_1_fill_pass$pass.odb
+    orfs_write_db $kept
+    file copy -force $::env(REPORTS_DIR)/revision_edits.tsv $::env(REPORTS_DIR)/revision_edits_pass$pass.tsv
+    remove_fillers
+    incr pass
+    set repair_pass $pass
+    take_snapshot
+    global_route -start_incremental
+    set rows [cell_rows]
+    lassign [origin_figures] origin_added origin_resized origin_moved
+    set move_allowance [expr {int(($move_share * $origin_cells - $origin_moved) / 2)}]
+    set expected_moves 0
+    set resized_for_slew 0
+    set split_count 0
+    foreach entry $over {
+      # Each net takes at most one cell, added or resized
+      lassign [origin_figures] origin_added origin_resized origin_moved
+      if { $origin_added + $origin_resized >= $edit_budget } {
+        utl::warn FLW 847 "Revision pass $pass: the edit budget of $edit_budget cells is spent; [lindex $entry 0] and the nets after it are left."
+        break
+      }
+      repair_slew_net {*}$entry
+    }
+    utl::info FLW 807 "Revision pass $pass: $resized_for_slew drivers resized ($expected_moves to be moved) and $split_count nets split for slew."
+    if { $resized_for_slew + $split_count == 0 } {
+      global_route -end_incremental
+      utl::info FLW 853 "Revision pass $pass: no edit serves the nets over the limit, so no net is routed again."
+      break
+    }
+    write_edits
+    place_edits
+    lassign [origin_figures] origin_added origin_resized moved
+    utl::info FLW 818 [format "Revision pass %d: against the %d base cells %d added and %d resized (%.2f%%), budget %d; %d moved (%.2f%%), budget %d." \
+      $pass $origin_cells $origin_added $origin_resized [expr {100.0 * ($origin_added + $origin_resized) / $origin_cells}] $edit_budget \
+      $moved [expr {100.0 * $moved / $origin_cells}] $move_budget]
+    set failed ""
+    if { $moved > $move_budget } {
+      set failed "$moved cells moved, over the budget of $move_budget"
+    } else {
+      set touched [touched_nets]
+      set wires [remove_signal_wires untouched]
+      utl::info FLW 823 "Revision pass $pass: [dict size $touched] nets changed, $wires wires removed (touched)."
+      rename_nets
+      global_route -end_incremental
+      if { [catch { detailed_route {*}$route_arguments } message] } {
+        set failed "the route stopped ($message)"
+      } elseif { [detailed_route_num_drvs] > 0 } {
+        set failed "the route left [detailed_route_num_drvs] violations (revision_route_drc.rpt)"
+      } elseif { ![design_is_routed] } {
+        set failed "the design has unrouted nets"
+      }
+    }
+    if { $failed ne "" } {
+      file copy -force $::env(REPORTS_DIR)/revision_edits_pass[expr {$pass - 1}].tsv $::env(REPORTS_DIR)/revision_edits.tsv
+      set stream [open $::env(REPORTS_DIR)/revision_edits.tsv a]
+      puts $stream "# Pass $pass of round 2 failed ($failed): none of its edits is kept, and 6_1_fill.odb is the database of pass [expr {$pass - 1}], $kept."
+      close $stream
+      file copy -force $kept $eco_dir/6_1_fill.odb
+      utl::warn FLW 848 "Revision: pass $pass failed ($failed), so the database of pass [expr {$pass - 1}], $kept, stands as the round's result."
+      exit 0
+    }
+    set over [read_extraction pass$pass]
+    report_over $pass $over
+  }
 }
 
 # Fill and supplies
