@@ -532,6 +532,39 @@ proc in_block { x y } {
   }
   return 0
 }
+# A point outside every block that lies within 2 um of one's edge moves out to 2 um from it, where
+# that leaves it clear of the others; returns the point and how far it moved
+set block_clearance [expr {2 * $dbu}]
+proc clear_of_blocks { x y } {
+  set m $::block_clearance
+  set x0 $x
+  set y0 $y
+  foreach box $::block_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if { $x <= $bx0 - $m || $x >= $bx1 + $m || $y <= $by0 - $m || $y >= $by1 + $m } {
+      continue
+    }
+    set best ""
+    foreach exit [list [list [expr {$bx0 - $m}] $y] [list [expr {$bx1 + $m}] $y] [list $x [expr {$by0 - $m}]] [list $x [expr {$by1 + $m}]]] {
+      lassign $exit ex ey
+      set clear 1
+      foreach other $::block_boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if { $ex > $ox0 - $m && $ex < $ox1 + $m && $ey > $oy0 - $m && $ey < $oy1 + $m } {
+          set clear 0
+        }
+      }
+      set distance [expr {abs($ex - $x) + abs($ey - $y)}]
+      if { $clear && ($best eq "" || $distance < [lindex $best 2]) } {
+        set best [list $ex $ey $distance]
+      }
+    }
+    if { $best ne "" && [lindex $best 2] <= $m } {
+      lassign $best x y
+    }
+  }
+  list $x $y [expr {abs($x - $x0) + abs($y - $y0)}]
+}
 # 0 in the edits of part 1, the number of the pass in part 4
 set repair_pass 0
 
@@ -730,6 +763,10 @@ proc repair_slew_net { name worst_before } {
       }
       set x [expr {$dx + $share * ($fx - $dx)}]
       set y [expr {$dy + $share * ($fy - $dy)}]
+      # Nor beside a partition's edge: on the top's revision such a buffer, 1 um from a lane's east
+      # edge, left its new net an M2 spacing marker against the lane's obstruction that no retry
+      # cleared. The point moves out to 2 um from every block's edge where it is nearer.
+      lassign [clear_of_blocks $x $y] x y shift
       set taken {}
       foreach entry $by_distance {
         if { [lindex $entry 1] >= $share * $far_distance } {
@@ -745,8 +782,10 @@ proc repair_slew_net { name worst_before } {
       if { $setup < $setup_floor } {
         utl::warn FLW 828 [format "Revision: the split of %s leaves %.1f ps of setup in this session." $name $setup]
       }
-      utl::info FLW 844 [format "Revision: %s (%s) along the wire of %s, %.1f um from its driver (%.0f%% of the way to its farthest load), takes %d of its %d loads, %.1f ps (%.1f ps at the driver)." \
-        $buffer $split_buffer $name [expr {$share * $far_distance / $dbu}] [expr {100.0 * $share}] [llength $taken] [llength $loads] $worst_before $driver_slew]
+      utl::info FLW 844 [format "Revision: %s (%s) along the wire of %s, %.1f um from its driver (%.0f%% of the way to its farthest load%s), takes %d of its %d loads, %.1f ps (%.1f ps at the driver)." \
+        $buffer $split_buffer $name [expr {$share * $far_distance / $dbu}] [expr {100.0 * $share}] \
+        [expr {$shift > 0 ? [format ", moved %.1f um from a block's edge" [expr {$shift / $dbu}]] : ""}] \
+        [llength $taken] [llength $loads] $worst_before $driver_slew]
       return
     }
     if { $round == 2 && [llength $loads] <= 3 } {
@@ -1328,9 +1367,51 @@ while { [detailed_route_num_drvs] > 0 && $retries < $max_retries } {
       }
     }
   }
+  # The second retry also takes out each buffer that the round's slew step added as the driver of
+  # a named net, and gives its loads back to the buffer's input net: on the top's revision a
+  # buffer along a wire, 1 um from a lane's edge, left its new net an M2 spacing marker against
+  # the lane through every try, and the round's edits were all lost. That net is then what it
+  # was before the round, and it is routed again on new guides.
   set cleared 0
-  if { $retries == 3 } {
+  set taken_out {}
+  if { $retries == 2 } {
+    foreach name [dict keys $marked] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" || [$net getBTermCount] > 0 } {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [$iterm isOutputSignal] && [regexp {^eco_revision_(wire|drive|split)[0-9]+$} [$inst getName]]
+             && [dict exists $edits [$inst getName]] && [dict get $edits [$inst getName]] eq "added" } {
+          lappend taken_out $inst
+        }
+      }
+    }
+  }
+  if { $retries == 3 || [llength $taken_out] } {
     global_route -start_incremental
+  }
+  foreach inst $taken_out {
+    set inst_name [$inst getName]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set output_name [$output getName]
+    foreach iterm [$output getITerms] {
+      if { [$iterm getInst] ne $inst } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    [$inst findITerm A] disconnect
+    [$inst findITerm Y] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    dict unset edits $inst_name
+    dict unset marked $output_name
+    dict set marked [$input getName] 1
+    incr undone
+    utl::warn FLW 854 "Revision: $inst_name is taken out at a routing violation on $output_name, whose loads go back to [$input getName]."
   }
   foreach name [dict keys $marked] {
     set net [$block findNet $name]
@@ -1339,7 +1420,7 @@ while { [detailed_route_num_drvs] > 0 && $retries < $max_retries } {
       incr cleared
     }
   }
-  if { $retries == 3 } {
+  if { $retries == 3 || [llength $taken_out] } {
     global_route -end_incremental
   }
   utl::warn FLW 837 "Revision: [detailed_route_num_drvs] routing violations left; $undone edits undone and $cleared nets routed again (try $retries)."
