@@ -3,7 +3,7 @@ Hold and transition revision
 
 The long-life SKU takes a revision of every level with 10 ps of hold uncertainty in every mode at SS and FF (the base has 5 ps) and a 110 ps transition limit on data nets (the base has 150 ps). The revision is a scripted ECO, flow/scripts/revision_eco.tcl, on each level's signed-off base database, run by mk/revision_eco.mk in build/LEVEL/rev. Its constraints are the base SDCs with exactly those two figures changed (eco/revision_constraints.patch, ``make revision-constraints``), and each level's revision has its own sign-off configuration (signoff/LEVEL_rev.toml) with a ``[frozen]`` table on the base database and goals of at most 5% of the base's cells added or resized and 1% moved.
 
-The ECO runs in two rounds since 99fa481. The first reads the base database with its extraction; the second reads the first's routed database with the flow's extraction of it, so that it times every edited net on its own wire, and counts its edits against the base. In each round the clock network is found by query and marked dont_touch. Data nets over the selection at SS (110 / 1.2 ps in the first round, 110 / 1.1 ps in the second, counting the driver's pin as sign-off does) get the smallest stronger cell of their family and threshold that brings them under 110 / 1.3 ps on their old wire (110 / 1.6 ps at an output port). Failing that, a buffer takes the farther half of the net's loads, and a net that an input or output port drives or ends in gets a buffer at the pin. Hold endpoints under the margin (8 ps in the first round, 5 ps in the second), in the flow's own session and in four measure sessions (each mode's revision SDC at SS and FF, one corner a session), first get slower or smaller twins on their early path where setup keeps 20 ps, a buffer on that path taking one of the library's hold buffers (HB1xp67 to HB4xp67) of no greater width, and then new hold buffers at the pin, the smallest HB cell whose delay covers what is left, or a BUFx2 where an HB cell would break the slew target. The nets that changed are routed again (at the walk and the top every signal net), and the flow's final report follows each round, with the GDS after the second. A round whose edits left every wire in place routes nothing.
+The ECO runs in two rounds since 99fa481. The first reads the base database with its extraction; the second reads the first's routed database with the flow's extraction of it, so that it times every edited net on its own wire, and counts its edits against the base. In each round the clock network is found by query and marked dont_touch. Data nets over the selection at SS (110 / 1.2 ps in the first round, 110 / 1.1 ps in the second, counting the driver's pin as sign-off does) get the smallest stronger cell of their family and threshold that brings them under 110 / 1.3 ps on their old wire (110 / 1.6 ps at an output port). Failing that, a buffer takes the farther half of the net's loads, and a net that an input or output port drives or ends in gets a buffer at the pin. In the second round a net of up to three loads gets a BUFx6f beside its driver that takes every load where the driver is over 110 / 1.3 ps at its own pin, and otherwise a BUFx6f near the middle of the way to its farthest load, outside every partition and macro and 2 um clear of their edges, that takes the loads at least as far; a wire that crosses a block for more than half its length gets the stronger driver that leaves it the lowest slew instead. Hold endpoints under the margin (8 ps in the first round, 5 ps in the second), in the flow's own session and in four measure sessions (each mode's revision SDC at SS and FF, one corner a session), first get slower or smaller twins on their early path where setup keeps 20 ps, a buffer on that path taking one of the library's hold buffers (HB1xp67 to HB4xp67) of no greater width, and then new hold buffers at the pin, the smallest HB cell whose delay covers what is left, or a BUFx2 where an HB cell would break the slew target. The nets that changed are routed again (at the walk every signal net, and in the top's first round every signal net but the untouched ones that reach a partition's pin), and the flow's final report follows each round, with the GDS after the second. A round whose edits left every wire in place routes nothing. After its route the second round extracts its database and times every data net in an OpenROAD session of its own; each data net still over 110 ps there goes through the slew edits once more, on its routed wire, and the nets that they touch are routed again and read again (section "Wires split along their length, read on the extraction").
 
 The first run below used the earlier ECO: one round, a split buffer that took every load of its net, no buffer at the ports, BUFx2 as the only hold buffer, and the walk routing again only the nets that it touched.
 
@@ -389,3 +389,109 @@ Second try, scripts of 3f6ac0c (``make koshi_ard-revision``, 12 threads, 58 minu
 The two worst pins are the loads of one net, ``eco_revision_drive19609_net``, which round 2 gave to a BUFx6f placed beside its old driver (``eco_revision_drive19611``); the new buffer drives the whole wire, so the wire's own slew stays. ``eco_split_hold318769/A`` sits on another such net. The round's estimate, made without the new wires, left 2 nets over 110 ps (FLW-0827), and the extraction found six pins. The ``eco_split_clock`` cells are the base ECO's splits of data nets. Own checks on the revised top: MEASURE PASS (``clk_reg`` +7 ps at SS and -22 ps at FF from ``clk_core`` at the port registers; hold buffers 4.17%, SLVT 7.4%), SCAN SHIFT PASS (12 chains), FLAT PASS (setup +28.6 ps at SS, hold +2.7 ps at FF in func).
 
 .. image:: koshi_ard_rev_routed_port_clock.png
+
+Wires split along their length, read on the extraction
+------------------------------------------------------
+
+The cause of the six pins above, read on that revision's database with sign-off's SS extraction and Liberty and the functional revision SDC, in an OpenROAD session of its own:
+
+- ``place13535/A`` (154.8 ps) and ``u_lane2/in_data[27]`` (132.6 ps) are the two loads of ``eco_revision_drive19609_net``, the output of the BUFx6f that round 2 put beside the driver of ``net13534``. That driver, a BUFx12 at (67.6, 94.3), had 35.6 ps at its own pin and 107.3 ps at its farther load, 125 um away; the new buffer drove the same wire again (28.5 fF, 2,709 ohm).
+- ``u_lane3/in_data[18]`` (128.0 ps) and ``eco_split_clock4618732/A`` (118.4 ps) sit on the BUFx6f beside the drivers of ``net13554`` (a BUFx12, 21.3 ps at its pin and 147.7 ps at its farther load, 107 um away) and of ``net11514`` (a BUFx4, 72.3 and 129.8 ps, 72 um).
+- ``eco_split_hold318769/A`` (128.3 ps) sits on the BUFx6f beside the driver of ``net11556``, a BUFx3 that was itself over the target at its pin (93.0 ps), on a wire of 77 um.
+- ``eco_split_clock4518731/A`` (130.5 ps) is the load of ``net11513``, which round 2 did not touch. Its resistance is the same in the two rounds' extractions (1,777 ohm), and its capacitance went from 16.5 fF to 22.0 fF beside round 2's new wires.
+
+So the two lane input pins have the cause of the worst pin: where the driver meets the target at its own pin and its loads do not, the slew comes from the wire, and a buffer beside the driver drives that wire whole again. ``u_lane3/in_data[55]``, over 110 ps in the run before, was not examined; that database was replaced.
+
+Several of these wires cross a lane. The lanes' abstracts block M1 to M4 over their whole area, so a net from the channel above a lane to the one below runs 60 to 75 um on M3 in the strip of 1.9 um between the die's west edge and the lanes (``net11429`` at x = 0.5 um), and a buffer meant for the middle of it has no row there.
+
+The change to the second round (9e8e4fc and 2455914, flow/scripts/revision_eco.tcl):
+
+- A net of up to three loads that no stronger driver brings under 110 / 1.3 ps keeps the buffer beside its driver where the driver is over that target at its own pin (``FLW-0840``). Where the driver meets it, a BUFx6f goes near the middle of the way from the driver to the farthest load and takes every load at least as far (``FLW-0844``). A middle point inside a partition or macro moves along that line to the nearest point outside, within the middle half; a point within 2 um of a block's edge moves out to 2 um. Where no such point exists, the wire crosses a block, and its driver takes the stronger cell that leaves the net the lowest slew (``FLW-0850``), or keeps its cell where none lowers it (``FLW-0851``).
+- After its route the round writes its database, extracts it and times every data net in an OpenROAD session of its own, with the revision's flow SDC at both corners. ``FLW-0827`` counts the data nets over 110 ps there and ``FLW-0846`` names them. Each goes once through the edits above, a resized driver now held to 100 ps on the routed wire, and the nets that the edits touch are routed again and read again. Where that route stops or leaves a violation, the database from before the pass stands.
+- The second routing retry takes out a split buffer that drives a net named in the route's report and gives its loads back to its input net, which is routed again on new global-route guides (``FLW-0854``).
+
+Three findings shaped the last two items. The extractor rewrites the wires that it reads into ordered paths: the lane's second round, with the extraction in the ECO's own session, wrote a database whose GDS differed from the earlier one on M2 to M5 (KLayout XOR, 9,180 differences on M2), where the flow's final report extracts only after it has written its database. The ECO's timer did not take a second extraction: on a trial below it read a net at 121.7 ps after the pass, its slew before the pass, where a session of its own read 42.5 ps on the same database and extraction; so there is one pass, chosen on the first extraction, which the ECO's session reads as a session of its own does. And the route of the top's run with 9e8e4fc left one M2 spacing marker between a new net and ``u_lane2``'s east edge, at (65.394, 189.531), through the first route and all three retries, so that round 2 fell back to its input with none of its edits (``FLW-0839``). The net's buffer stood at (66.7, 186.6), 1.3 um from the edge; the round's drivers 2.2 um from that edge route clean.
+
+Trials
+~~~~~~
+
+On the round-1 database of the run above (the scripts of 3f6ac0c), round 2 alone, 4 threads, outside ``make``:
+
+- Every such net split half-way: after the route 3 data nets over 110 ps, worst 125.8 ps. The buffers of ``net11557`` and ``net11450``, meant for the middle of wires across ``u_lane1``, stood at (7.7, 81.8) and (14.7, 84.3), beside their loads below the lane.
+- With the check for blocks: 10 drivers of such wires sized up to BUFx24, 2 wires split along their length and 1 left (``net11429``, already a BUFx24); after the route 2 data nets over, 121.7 ps on the buffer beside ``net11556``'s driver (a wire across ``u_lane1``) and 112.5 ps on ``net11429``. The pass gave that buffer a BUFx24. Its load and ``net11429``'s then read 42.5 and 35.3 ps in a session of its own on the pass's database and extraction.
+
+The partitions' second rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ran again on its first round's database of the fifth clean run, in that run's clone, with ``make LEVEL-revision`` and the first round's database taken as it was (``make -o``), since the change reaches the second round only.
+
+- **ard_lane_rev** (9e8e4fc, 4 threads): no data net over 100 ps, so no split, and 0 data nets over 110 ps on the extraction. Its routes in the DEF are identical to the fifth clean run's, net for net, with the same edits table, and its revised abstract (LEF and the three Liberty views) is byte-identical. ``make signoff-ard_lane_rev``: SIGNOFF PASS, 28 passed, with every figure of runs/signoff.csv as before.
+- **ard_walk_rev** (8 threads, with the script between the first form of the split and 9e8e4fc: it differs from 2455914 in the check for blocks, the 2 um clearance, the reading in a session of its own, the pass and the retry, none of which acts on the walk, whose one split stands 4.7 um from its nearest macro and which had no net over 110 ps and no routing marker): of the 49 nets that the last run gave a buffer beside the driver, one, ``net13017`` (a BUFx5 at 60.7 ps at its pin and 109.4 ps at its loads, 75 um away), now has its buffer along the wire, at (33.0, 125.0), 37.3 um from the driver. The round still put in 59 cells and resized 28 (4.39% against the base in all, 0.63% moved), routed every signal net again, and read 0 data nets over 110 ps on its extraction. Its abstract was written again (the Liberty views differ, the LEF does not).
+
+``make signoff-ard_walk_rev``: SIGNOFF OPEN, 27 passed; electrical open on the same three pins of the frozen clock root, ``clkbuf_0_clk_core/A`` at 130.4 ps (130.9 ps before), no data pin over.
+
+.. list-table:: The walk's revision
+   :header-rows: 1
+
+   * - figure
+     - fourth and fifth clean runs (scripts of 64088e5)
+     - this run
+   * - setup, func, SS / TT / FF
+     - +159.98 / +333.96 / +375.75 ps
+     - +159.48 / +331.38 / +375.49 ps
+   * - hold, func and shift, SS / TT / FF (10 ps uncertainty)
+     - +15.54 / +14.60 / +6.17 ps
+     - +15.18 / +14.32 / +6.20 ps
+   * - pins over 110 ps at SS
+     - 3, all on the clock root, worst 130.9 ps
+     - 3, all on the clock root, worst 130.4 ps
+   * - edited / moved
+     - 4.39% / 0.63%
+     - 4.39% / 0.63%
+
+The walk's setup and its hold at SS and TT are up to 2.6 ps and 0.4 ps lower than before; every figure meets its target.
+
+The top's revision
+~~~~~~~~~~~~~~~~~~
+
+``make koshi_ard-revision`` (12 threads) in the fifth clean run's clone, on the walk's new views, the lane's views being those of that run. Round 1 ran with 9e8e4fc, whose first round 2455914 repeats: 2455914 changes the second round's splits and the second routing retry, and the first round's route needed no retry. Round 1 made 712 cells and resized 636 (3.33%), moved 220 (0.54%), removed 39,247 signal wires, keeping those of the untouched nets at the partitions' pins, and routed clean.
+
+Round 2 with 9e8e4fc stopped as told above: its route kept the marker beside ``u_lane2`` through three retries, and it fell back to its input. Round 2 with 2455914 read 77 data nets over 100 ps and put in 36 buffers beside a driver, 3 along a wire (each moved 1.2 or 1.3 um from a lane's edge), 9 drivers of wires across a lane sized up to BUFx24, 28 other drivers sized up, and left ``net11429`` (a BUFx24 already, 107.7 ps) as it was; no hold endpoint was under 5 ps. Its route ended clean without a retry. The extraction read one data net over 110 ps, ``eco_revision_drive19581_net`` at 118.4 ps, the buffer beside ``net11556``'s driver, whose wire crosses ``u_lane1``. The pass gave that buffer a BUFx24 (102.0 ps on the old wire), routed its two nets again, and the second reading found no data net over 110 ps. Against the base: 751 cells added and 653 resized (3.47%), 229 moved (0.57%); 41,216 cells, 6,029.0 um², SLVT 7.4%, hold buffers 4.16% of cell area. The ECO took 23 minutes, its final report and GDS 4.
+
+``make signoff-koshi_ard_rev`` (12 threads): SIGNOFF OPEN, 27 passed; open mutants and levels (the walk's revision). A first run failed electrical on its pending row alone, since no pin was over 110 ps under it; the row is gone from signoff/pending. A second run followed ``make signoff-ard_lane_rev``, since the top's power check counts each partition with its own sign-off run, and the lane's had not run on its database of this session (the figures below are the second run's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision scripts of 3f6ac0c (the section above)
+     - second round of 2455914
+   * - setup, func, SS / TT / FF
+     - +33.99 / +170.45 / +242.99 ps
+     - +35.37 / +172.77 / +246.12 ps
+   * - hold, func and shift, SS / TT / FF (10 ps uncertainty)
+     - +30.70 / +14.52 / +2.66 ps
+     - +22.81 / +13.05 / +5.96 ps
+   * - pins over 110 ps, SS / TT / FF
+     - 6 / 5 / 4, worst 154.8 ps
+     - 0 / 0 / 0, worst ``place13626/A`` at 108.6 / 104.7 / 103.4 ps
+   * - edited / moved
+     - 3.51% / 0.56%
+     - 3.47% / 0.57%
+   * - static IR drop, worst rail
+     - 1.80%
+     - 1.80%
+   * - hold buffers, SLVT
+     - 4.17%, 7.4%
+     - 4.16%, 7.4%
+   * - ``clk_reg`` from ``clk_core`` at the port registers, SS / FF
+     - +7 / -22 ps
+     - +17 / -14 ps
+
+Own checks on the revised top: MEASURE PASS (``clk_reg`` within 30 ps at both corners; SLVT 7.4%, hold buffers 4.16%), SCAN SHIFT PASS (12 chains), FLAT PASS (setup +28.6 ps at SS, hold +5.4 ps at FF, both modes). On the walk's: MEASURE PASS (SLVT 15.5%, hold buffers 2.54%), SCAN SHIFT PASS (4 chains); on the lane's: MEASURE PASS (SLVT 15.8%, hold buffers 3.37%), SCAN SHIFT PASS (2 chains).
+
+``signoff run signoff/koshi_ard.toml --only mutants`` (signoff 1.6d, 3 threads, 8.6 minutes) on the base tried the 'tool:' mutants row again: 24 of 30 caught in the "all" draw, no survivor decided, so the row stays.
+
+The layouts: runs/koshi_ard_rev_routed_wire.png and runs/ard_walk_rev_routed_wire.png, the flow's final report's routing pictures (final_routing.webp.png) of these runs, copied as they are.
+
+.. image:: koshi_ard_rev_routed_wire.png

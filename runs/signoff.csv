@@ -49,14 +49,14 @@ ard_walk_rev,die_area_um2,15139.3
 ard_walk_rev,edited_cells_pct,4.39118
 ard_walk_rev,excepted_endpoints,0
 ard_walk_rev,exceptions,2
-ard_walk_rev,hold_slack_ns,0.006172
+ard_walk_rev,hold_slack_ns,0.006198
 ard_walk_rev,moved_cells_pct,0.631232
 ard_walk_rev,period_ns,1.111
-ard_walk_rev,power_mw,29.654
-ard_walk_rev,setup_slack_ns,0.159979
+ard_walk_rev,power_mw,29.6544
+ard_walk_rev,setup_slack_ns,0.159479
 ard_walk_rev,synth_cells,31103
 ard_walk_rev,timed_endpoints,19225
-ard_walk_rev,wire_length_um,221223
+ard_walk_rev,wire_length_um,221181
 koshi_ard,bench_above_bound_bases_per_cycle,0.7272
 koshi_ard,bench_above_bound_cycles,54301
 koshi_ard,bench_cycles,10141
@@ -86,18 +86,18 @@ koshi_ard_rev,bench_top_walk_gap_cycles,0
 koshi_ard_rev,bench_workload_cycles,9159
 koshi_ard_rev,bench_workload_end_ns,11150.6
 koshi_ard_rev,bench_workload_start_ns,966.884
-koshi_ard_rev,cell_area_um2,6027.39
+koshi_ard_rev,cell_area_um2,6029.02
 koshi_ard_rev,core_area_um2,42939.6
 koshi_ard_rev,die_area_um2,44749.7
-koshi_ard_rev,edited_cells_pct,3.50673
+koshi_ard_rev,edited_cells_pct,3.46967
 koshi_ard_rev,excepted_endpoints,36
 koshi_ard_rev,exceptions,6
-koshi_ard_rev,hold_slack_ns,0.002655
+koshi_ard_rev,hold_slack_ns,0.005955
 koshi_ard_rev,max_delays_ns,1.111
-koshi_ard_rev,moved_cells_pct,0.56345
+koshi_ard_rev,moved_cells_pct,0.565921
 koshi_ard_rev,period_ns,1.111
-koshi_ard_rev,power_mw,134.378
-koshi_ard_rev,setup_slack_ns,0.033992
+koshi_ard_rev,power_mw,134.375
+koshi_ard_rev,setup_slack_ns,0.035366
 koshi_ard_rev,synth_cells,37713
 koshi_ard_rev,timed_endpoints,37012
-koshi_ard_rev,wire_length_um,314936
+koshi_ard_rev,wire_length_um,314918

@@ -6,39 +6,39 @@ koshi-ard is the aligned-read decoder of a genomic storage card controller. Comp
 
 The base revision (standard SKU) is built from the RTL of b31c1a5, which holds the top's core logic in reset until the partitions leave it and lets the top's links carry the walk's full rate (runs/koshi_ard_mend.rst). The lane and the walk pass sign-off (SIGNOFF PASS). The top passes every sign-off check but one, its mutants check, which catches 24 of 30 where sign-off could not decide its six survivors, each of which changes no port value (two of them proved); it is listed as open (runs/koshi_ard_port_clock.rst). Flat timing, the scan shift simulation, the four-state simulation and the level measures pass on the base databases.
 
-The hold and transition revision (long-life SKU) is a scripted ECO in two rounds on the base databases (runs/revision.rst). Its lane passes sign-off, and its walk meets timing and every check but electrical, where only its frozen clock root (130.9 ps) stays over 110 ps, a miss of the base's clock tree. The top's revision, on the base above, routes clean in both rounds and meets setup and hold with 10 ps of hold uncertainty; sign-off leaves it open on six pins over 110 ps (worst 154.8 ps), on the base's mutants item and on the walk's revision. The revision is not signed off, and release 1.0 has not been made.
+The hold and transition revision (long-life SKU) is a scripted ECO in two rounds on the base databases (runs/revision.rst). Its lane passes sign-off, and its walk meets timing and every check but electrical, where only its frozen clock root (130.4 ps) stays over 110 ps, a miss of the base's clock tree. The top's revision, on the base above, meets setup, hold with 10 ps of hold uncertainty and the 110 ps transition limit (worst 108.6 ps); sign-off leaves it open on the base's mutants item and on the walk's revision. The revision is not signed off, and release 1.0 has not been made.
 
 ## Targets and results
 
-Every figure below was made again, to the last digit of sign-off's record, by the fifth clean run of `make signoff` at 301bc4e, from an empty build folder and committed files alone (runs/make_signoff.rst). The partitions' base figures first came from the fourth clean run (3802720 with 2ea8ee1's plain sign-off). The top's come from its layout of the RTL of b31c1a5 with the ECO scripts of e2b9d97 (runs/koshi_ard_port_clock.rst, runs/signoff.csv). The revision figures of the lane and the walk come from the revision scripts of 64088e5, and the top's from the revision scripts of 3f6ac0c on the base above (runs/revision.rst). Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
+The base figures below and the lane's revision figures were made again, to the last digit of sign-off's record, by the fifth clean run of `make signoff` at 301bc4e, from an empty build folder and committed files alone (runs/make_signoff.rst). The partitions' base figures first came from the fourth clean run (3802720 with 2ea8ee1's plain sign-off). The top's come from its layout of the RTL of b31c1a5 with the ECO scripts of e2b9d97 (runs/koshi_ard_port_clock.rst, runs/signoff.csv). The lane's revision comes from the revision scripts of 64088e5; its second round with 2455914's script writes the same routes. The walk's and the top's revision figures come from their second rounds with the script of 2455914, run on that clean run's databases, the top's first round again on the walk's new views (runs/revision.rst, "Wires split along their length, read on the extraction"); no clean run has made them yet. Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
 
-| target | specification | base (lane, walk: fourth clean run; top: b31c1a5, ECO of e2b9d97) | revision (lane, walk: fourth clean run; top: on that base, scripts of 3f6ac0c) |
+| target | specification | base (lane, walk: fourth clean run; top: b31c1a5, ECO of e2b9d97) | revision (lane: fourth and fifth clean runs; walk and top: second round of 2455914) |
 |---|---|---|---|
-| setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +25.4 ps | lane +23.5, walk +160.0, top +34.0 ps |
-| hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +2.20 ps (FF) | lane +5.36, walk +6.17, top +2.66 ps (FF) |
-| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); the walk's clock port net, over 110 ps, is held to the data limit (signoff/pending) | lane met (worst 97.5 ps); walk 3 pins over, all on the frozen clock root, up to 130.9 ps, no data pin; top 6 pins over, worst 154.8 ps |
+| setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +25.4 ps | lane +23.5, walk +159.5, top +35.4 ps |
+| hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +2.20 ps (FF) | lane +5.36, walk +6.20, top +5.96 ps (FF) |
+| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); the walk's clock port net, over 110 ps, is held to the data limit (signoff/pending) | lane met (worst 97.5 ps); walk 3 pins over, all on the frozen clock root, up to 130.4 ps, no data pin; top met (worst 108.6 ps) |
 | static IR drop | 3% a rail: 2% top, 1% each partition | lane 0.51%, walk 0.32%, top 1.80% | lane 0.51%, walk 0.32%, top 1.80% |
-| revision edits | at most 5% of cells added or resized, 1% moved, clock tree frozen | | lane 2.73% / 0.38%, walk 4.39% / 0.63%, top 3.51% / 0.56%; clock trees unchanged |
+| revision edits | at most 5% of cells added or resized, 1% moved, clock tree frozen | | lane 2.73% / 0.38%, walk 4.39% / 0.63%, top 3.47% / 0.57%; clock trees unchanged |
 | SLVT share | at most 35% of cells | lane 16.0%, walk 15.8%, top 7.6% | lane 15.8%, walk 15.5%, top 7.4% |
-| hold buffers | under 8% of cell area | lane 3.35%, walk 2.47%, top 3.99% | lane 3.37%, walk 2.54%, top 4.17% |
-| `clk_reg` against `clk_core` at the port registers | within 30 ps (the plan's) | top +17 ps at SS, -13 ps at FF | top +7 ps at SS, -22 ps at FF |
-| flat timing | no negative slack across the hierarchy | FLAT PASS: setup +25.4 ps at SS, hold +2.2 ps at FF | FLAT PASS: setup +28.6 ps at SS, hold +2.7 ps at FF |
+| hold buffers | under 8% of cell area | lane 3.35%, walk 2.47%, top 3.99% | lane 3.37%, walk 2.54%, top 4.16% |
+| `clk_reg` against `clk_core` at the port registers | within 30 ps (the plan's) | top +17 ps at SS, -13 ps at FF | top +17 ps at SS, -14 ps at FF |
+| flat timing | no negative slack across the hierarchy | FLAT PASS: setup +25.4 ps at SS, hold +2.2 ps at FF | FLAT PASS: setup +28.6 ps at SS, hold +5.4 ps at FF |
 | scan | every chain shifts, at most 2,000 flops a chain | 12 chains of 1,205 to 1,206 flops shift at the top, and every partition chain | every chain shifts at every level |
 | four-state reset | no control output unknown after reset | pass, known from cycle 12 | same RTL |
 | lane decode rate | 6 + bins + byte renormalizations + 2 x group changes cycles a block | `lane_excess_cycles` 0 | same RTL |
 | walk latency and rate | first beat within 11 cycles; 32 bases a cycle at up to four edits a beat | walk bench: 8 cycles, 0 gap cycles; through the top: `top_walk_gap_cycles` 0, six walk-bound blocks each within 4 cycles of the larger of the walk's need and its beat count | same RTL |
 | coverage | 90% of lines and branches | lane 99.2 / 98.4%, walk 99.5 / 99.3%, top 99.7 / 99.2% | same RTL |
 | mutants | 26 of 30, and 14 of 20 in control | lane 90% / 95%, walk 90% / 85%, top 80% / 85%: missed, 6 survivors that change no port value in the functional mode (signoff/pending) | same RTL |
-| cells (estimate) | lane 22,000, walk 20,000, top 10,000, corrected in the plan's "Trial synthesis" | placed: lane 10,663, walk 32,793, top 40,465 (31,566 of its own, within sign-off's 56,570 for the planned 37,713) | lane 10,774, walk 33,564, top 41,228 |
+| cells (estimate) | lane 22,000, walk 20,000, top 10,000, corrected in the plan's "Trial synthesis" | placed: lane 10,663, walk 32,793, top 40,465 (31,566 of its own, within sign-off's 56,570 for the planned 37,713) | lane 10,774, walk 33,564, top 41,216 |
 
 ## Open
 
 - The top's mutants check catches 24 of 30 in its "all" draw (bar 26). Sign-off could not decide its survivors at the top's size; each of the six changes no port value in the functional mode by reasoning, and the two that the mend brought in are proved by `make check-mutant-proofs` (runs/koshi_ard_mutants.rst, signoff/pending).
-- The top's revision: six pins over 110 ps at SS (worst `place13535/A`, 154.8 ps, on a net to which its second round gave a buffer beside the driver), its base's mutants item, and the walk's revision, which its levels check reads (signoff/pending). Its first round keeps the wires of the untouched nets at the partitions' pins, since full reroutes left a spacing marker at a lane's output pins (runs/revision.rst).
-- The walk's revision: its clock root, which it freezes, stays over 110 ps (130.9 ps); its data pins are met.
+- The top's revision: its base's mutants item, and the walk's revision, which its levels check reads (signoff/pending). Its first round keeps the wires of the untouched nets at the partitions' pins, since full reroutes left a spacing marker at a lane's output pins (runs/revision.rst).
+- The walk's revision: its clock root, which it freezes, stays over 110 ps (130.4 ps); its data pins are met. Its setup at SS, TT and FF and its hold at SS and TT are 0.3 to 2.6 ps lower than on the revision before the second round's change (runs/revision.rst).
 - The walk's `clk_core` port net exceeds 110 ps (130.1 ps at SS), which sign-off holds to the data limit in the base; the top has no clock net over 110 ps on its base layout (`scripts/revision_estimate.sh`, runs/koshi_ard_port_clock.rst). The revision freezes the tree, so the walk's net must be mended in the base (signoff/pending); a buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to survive DRT-1231 first.
 - The walk's port buffers stand away from their pins, and the walk's base ECO names its cells (runs/ard_walk_route.rst).
-- The hand-off views of every level and revision were written by `make handoff-koshi_ard handoff-koshi_ard_rev` at 4f41d55 from the databases that these figures come from; no other tool has read them.
+- The hand-off views of the base levels were written by `make handoff-koshi_ard handoff-koshi_ard_rev` at 4f41d55, and those of the revisions again by `make handoff-ard_walk_rev handoff-koshi_ard_rev` at 2455914, from the databases that these figures come from; no other tool has read them.
 - Release 1.0: a whole `make signoff RELEASE=1` from a clean checkout, once the open items above are closed.
 
 ## Building and testing
