@@ -10,9 +10,9 @@ The hold and transition revision (long-life SKU) is a scripted ECO in two rounds
 
 ## Targets and results
 
-The base figures below and the lane's revision figures were made again, to the last digit of sign-off's record, by the fifth clean run of `make signoff` at 301bc4e, from an empty build folder and committed files alone (runs/make_signoff.rst). The partitions' base figures first came from the fourth clean run (3802720 with 2ea8ee1's plain sign-off). The top's come from its layout of the RTL of b31c1a5 with the ECO scripts of e2b9d97 (runs/koshi_ard_port_clock.rst, runs/signoff.csv). The lane's revision comes from the revision scripts of 64088e5; its second round with 2455914's script writes the same routes. The walk's and the top's revision figures come from their second rounds with the script of 2455914, run on that clean run's databases, the top's first round again on the walk's new views (runs/revision.rst, "Wires split along their length, read on the extraction"); no clean run has made them yet. Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
+The base figures below and the lane's revision figures were made again, to the last digit of sign-off's record, by the fifth clean run of `make signoff` at 301bc4e, from an empty build folder and committed files alone (runs/make_signoff.rst). The partitions' base figures first came from the fourth clean run (3802720 with 2ea8ee1's plain sign-off). The top's come from its layout of the RTL of b31c1a5 with the ECO scripts of e2b9d97 (runs/koshi_ard_port_clock.rst, runs/signoff.csv). The lane's revision comes from the revision scripts of 64088e5; its second round with 9e8e4fc's script writes the same routes, and 2455914 changes nothing that it reaches. The walk's and the top's revision figures come from their second rounds with the mended script, run on that clean run's databases: the top's with 2455914, its first round again on the walk's new views, and the walk's with an earlier form whose later changes do not reach it (runs/revision.rst, "Wires split along their length, read on the extraction"); no clean run has made them yet. Slack is sign-off's, in both modes at SS, TT and FF with 5% OCV. Paths through the SRAMs rest on their typical-only Liberty with a 10% derate, and the SRAMs' layouts are empty abstracts, so the timing, IR and power figures that involve them are estimates.
 
-| target | specification | base (lane, walk: fourth clean run; top: b31c1a5, ECO of e2b9d97) | revision (lane: fourth and fifth clean runs; walk and top: second round of 2455914) |
+| target | specification | base (lane, walk: fourth clean run; top: b31c1a5, ECO of e2b9d97) | revision (lane: fourth and fifth clean runs; walk and top: the mended second round) |
 |---|---|---|---|
 | setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +25.4 ps | lane +23.5, walk +159.5, top +35.4 ps |
 | hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +2.20 ps (FF) | lane +5.36, walk +6.20, top +5.96 ps (FF) |
