@@ -66,17 +66,20 @@ if { [info exists eco_clock_ports] } {
     insert_buffer -buffer_cell $eco_clock_port_buffer -net [get_nets [$net getName]] \
       -load_pins $load_pins -location [list $x $y] \
       -buffer_name clkbuf_port_$port -net_name clknet_port_$port
-    set buffer [$block findInst clkbuf_port_$port]
-    if { $buffer eq "NULL" } {
-      utl::error FLW 978 "ECO: no buffer clkbuf_port_$port after the insertion."
+    # insert_buffer appends a number to the names that it is given: the buffer is found as the
+    # driver of its first load
+    set driver [get_pins -of_objects [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]
+    set buffer [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if { $buffer eq "NULL" || [[$buffer getMaster] getName] ne $eco_clock_port_buffer } {
+      utl::error FLW 978 "ECO: no $eco_clock_port_buffer drives [get_full_name [lindex $load_pins 0]] after the insertion."
     }
     foreach iterm [$buffer getITerms] {
       if { [$iterm isOutputSignal] } {
         [$iterm getNet] setSigType CLOCK
       }
     }
-    utl::info FLW 979 [format "ECO: clock port %s buffered by %s at (%.2f, %.2f) for %d loads." \
-      $port $eco_clock_port_buffer $x $y [llength $load_pins]]
+    utl::info FLW 979 [format "ECO: clock port %s buffered by %s %s at (%.2f, %.2f) for %d loads." \
+      $port $eco_clock_port_buffer [$buffer getName] $x $y [llength $load_pins]]
   }
 }
 
