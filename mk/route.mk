@@ -185,6 +185,13 @@ koshi_ard-eco-image: $(BUILD)/koshi_ard/eco/results/6_final.gds
 		IMAGE_ECO_LOG=$(BUILD)/koshi_ard/eco/logs/eco.log
 	cp $(BUILD)/koshi_ard/eco/reports/koshi_ard_routed.png runs/koshi_ard_routed_eco.png
 
+# The walk's signed-off database, after its ECO, with its clock port's nets in a second colour
+.PHONY: ard_walk-eco-image
+ard_walk-eco-image: $(BUILD)/ard_walk/eco/results/6_final.gds
+	$(call orfs,ard_walk,/eco) run RUN_LOG_NAME_STEM=routed_image RUN_SCRIPT=$(CURDIR)/flow/scripts/final_image.tcl \
+		IMAGE_CLOCK_PORTS=clk_core
+	cp $(BUILD)/ard_walk/eco/reports/ard_walk_routed.png runs/ard_walk_routed_eco.png
+
 $(addsuffix -routed-image,$(LEVELS)): %-routed-image: $(BUILD)/%/results/6_final.odb
 	$(call orfs,$*) run RUN_LOG_NAME_STEM=routed_image RUN_SCRIPT=$(CURDIR)/flow/scripts/final_image.tcl
 	cp $(BUILD)/$*/reports/$*_routed.png runs/

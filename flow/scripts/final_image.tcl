@@ -30,6 +30,20 @@ gui::show {
     }
     close $stream
   }
+  # A clock port's net and the nets that its loads drive, in a second colour
+  if { [info exists ::env(IMAGE_CLOCK_PORTS)] } {
+    foreach port $::env(IMAGE_CLOCK_PORTS) {
+      set net [[[ord::get_db_block] findBTerm $port] getNet]
+      gui::highlight_net [$net getName] 2
+      foreach iterm [$net getITerms] {
+        foreach output [[$iterm getInst] getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            gui::highlight_net [[$output getNet] getName] 2
+          }
+        }
+      }
+    }
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] isBlock] } {
       gui::highlight_inst [$inst getName] 1
