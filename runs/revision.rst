@@ -495,3 +495,44 @@ Own checks on the revised top: MEASURE PASS (``clk_reg`` within 30 ps at both co
 The layouts: runs/koshi_ard_rev_routed_wire.png and runs/ard_walk_rev_routed_wire.png, the flow's final report's routing pictures (final_routing.webp.png) of these runs, copied as they are.
 
 .. image:: koshi_ard_rev_routed_wire.png
+
+Sixth clean run: the walk's clock port buffered in the base
+-----------------------------------------------------------
+
+The sixth clean run of ``make signoff`` (runs/make_signoff.rst) built the walk with a BUFx6f at its ``clk_core`` pin, put in by the walk's base ECO (runs/ard_walk_route.rst, "The clock port"). The revision freezes that buffer and its net with the rest of the tree (``FLW-0802``: 187 clock nets and 186 clock cells dont_touch). Both rounds ran with the revision scripts of 2455914 in ``make``, on 8 threads, in 84 minutes with its abstract:
+
+- Round 1 put in 713 cells and resized 603 (4.01% of the 32,794 base cells) and moved 193 (0.59%).
+- Round 2 read 94 data nets over 100 ps, put in 66 cells and resized 29, routed every signal net again, and its routed extraction read no data net over 110 ps at either corner, so no repair pass ran (``FLW-0827``).
+- Against the base: 779 added and 626 resized (4.28%), 203 moved (0.62%).
+
+``make signoff-ard_walk_rev``: SIGNOFF PASS, 28 passed. Its frozen check reads 0 changes to the clock tree, logic, ports, pins and outline.
+
+.. list-table:: The walk's revision
+   :header-rows: 1
+
+   * - figure
+     - second round of the section above (root not buffered)
+     - sixth clean run (root buffered in the base)
+   * - setup, func, SS / TT / FF
+     - +159.48 / +331.38 / +375.49 ps
+     - +174.11 / +331.17 / +379.80 ps
+   * - hold, func and shift, SS / TT / FF (10 ps uncertainty)
+     - +15.18 / +14.32 / +6.20 ps
+     - +24.62 / +13.11 / +6.33 ps
+   * - pins over 110 ps at SS
+     - 3, all on the clock root, worst 130.4 ps
+     - 0; worst ``_37622_/A2`` at 104.2 ps
+   * - pins over 110 ps at TT / FF
+     -
+     - 0 / 0; worst ``clkbuf_leaf_7_clk_core_regs/A`` at 98.4 / 100.8 ps
+   * - edited / moved
+     - 4.39% / 0.63%
+     - 4.28% / 0.62%
+   * - hold buffers, share of cell area (``measure_level.sh``)
+     - 2.54%
+     - 2.53%
+   * - static IR drop
+     - 0.32%
+     - 0.33%
+
+The walk's revision now passes sign-off, so ``ard_walk_rev:electrical`` is gone from signoff/pending, and with it the top's revision's ``levels`` row.
