@@ -136,8 +136,8 @@ These came from reading the signed-off design of the first full pass (run J afte
    * - C5
      - Two clock nets exceed the 110 ps clock transition on the signed-off databases, the walk's clk_core port net (130.1 ps) and the top's trunk ``clknet_3_3_0_clk_core_regs`` (112.0 ps). Sign-off holds them to the data limit, since the timer does not take their pins for clock pins.
      - medium
-     - The walk's base ECO puts a BUFx6f at its clock pin, which drives both roots: ``clkbuf_0_clk_core/A`` is at 61.0 ps at SS on the sixth clean run's walk. The top's ECO splits its trunk as it does its neighbours', and the top has no clock net over 110 ps on its base layout.
-     - ``scripts/revision_estimate.sh`` (runs/revision_estimate.rst, runs/koshi_ard_port_clock.rst); the walk's clock port in runs/ard_walk_route.rst
+     - Not fixed yet: a root buffer at the walk's clock pin and a split of the top's trunk. Listed in signoff/pending.
+     - ``scripts/revision_estimate.sh`` (runs/revision_estimate.rst)
    * - C6
      - A fresh top (run K) missed functional-mode setup by 27.8 ps at SS into ``scan_out[3]``. The last flop of that chain stood 128.7 ps ahead of the port registers' mean, and the ECO's hold step delayed its clock by three BUFx4 to meet the port skew, which used up the path's setup margin. ``scan_out`` is read only in shift mode.
      - low

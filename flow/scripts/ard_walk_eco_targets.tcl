@@ -22,11 +22,3 @@ set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_pins {
   {u_crossbar.candidates[0][157]$_SDFF_PN0_/SI} 2
 }
-
-# The clock port. The tree builder put the two root buffers, clkbuf_0_clk_core and
-# delaybuf_0_clk_core (BUFx24), about 80 um from the clk_core pin, so the port's own net carries
-# that wire and both inputs behind the BUFx2 that the SDC gives every input: 130.1 ps at
-# clkbuf_0_clk_core/A at SS on the routed walk, against the SDC's 110 ps on clock paths. A BUFx6f
-# at the pin leaves the BUFx2 its 1.1 fF input and drives the wire to the roots.
-set eco_clock_port_buffer BUFx6f_ASAP7_75t_R
-set eco_clock_ports {clk_core}

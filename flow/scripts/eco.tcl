@@ -43,46 +43,6 @@ foreach port $eco_slow_ports {
   utl::info FLW 974 "ECO: $port driver [$driver getName] $old to $eco_port_buffer$suffix."
 }
 
-# Clock port buffers: a level that lists eco_clock_ports gets eco_clock_port_buffer at each such
-# pin, driving everything that the port drove, so that the port's net is the stub to that buffer
-# and the buffer drives the wire to the tree's roots.
-if { [info exists eco_clock_ports] } {
-  foreach port $eco_clock_ports {
-    set bterm [$block findBTerm $port]
-    if { $bterm eq "NULL" } {
-      utl::error FLW 976 "ECO: the level has no port $port."
-    }
-    set net [$bterm getNet]
-    set load_pins {}
-    foreach iterm [$net getITerms] {
-      lappend load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-    if { [llength $load_pins] == 0 } {
-      utl::error FLW 977 "ECO: the port $port drives no cell."
-    }
-    set box [$bterm getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    insert_buffer -buffer_cell $eco_clock_port_buffer -net [get_nets [$net getName]] \
-      -load_pins $load_pins -location [list $x $y] \
-      -buffer_name clkbuf_port_$port -net_name clknet_port_$port
-    # insert_buffer appends a number to the names that it is given: the buffer is found as the
-    # driver of its first load
-    set driver [get_pins -of_objects [get_nets -of_objects [lindex $load_pins 0]] -filter "direction == output"]
-    set buffer [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    if { $buffer eq "NULL" || [[$buffer getMaster] getName] ne $eco_clock_port_buffer } {
-      utl::error FLW 978 "ECO: no $eco_clock_port_buffer drives [get_full_name [lindex $load_pins 0]] after the insertion."
-    }
-    foreach iterm [$buffer getITerms] {
-      if { [$iterm isOutputSignal] } {
-        [$iterm getNet] setSigType CLOCK
-      }
-    }
-    utl::info FLW 979 [format "ECO: clock port %s buffered by %s %s at (%.2f, %.2f) for %d loads." \
-      $port $eco_clock_port_buffer [$buffer getName] $x $y [llength $load_pins]]
-  }
-}
-
 # Hold buffers, in series ahead of each pin
 foreach {pin count} $eco_hold_pins {
   for {set index 0} {$index < $count} {incr index} {
@@ -138,34 +98,7 @@ dict for {name net} $touched {
 utl::info FLW 970 "ECO: $changed new, resized or moved cells, [dict size $touched] nets to route again."
 
 global_route -end_incremental
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-# Where the router stops on a pin without an access point (DRT-1231), every signal wire but the
-# clock nets' is removed and every signal net is routed again on the global route's guides.
-if { [catch { detailed_route {*}$route_arguments } message] } {
-  # The tree builder's nets and the port buffers' carry signal type CLOCK; the clock ports' own
-  # nets are kept as well.
-  set clock_nets [dict create]
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      if { [get_property $source is_port] } {
-        dict set clock_nets [[[$block findBTerm [get_full_name $source]] getNet] getName] 1
-      }
-    }
-  }
-  set removed 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $clock_nets [$net getName]] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  utl::warn FLW 980 "ECO: the route stopped ($message); $removed signal wires removed, and every signal net is routed again."
-  detailed_route {*}$route_arguments
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 if { ![design_is_routed] } {
   utl::error FLW 971 "ECO: the design has unrouted nets."
 }

@@ -35,6 +35,8 @@ The base figures below and the lane's revision figures were made again, to the l
 
 - The top's mutants check catches 24 of 30 in its "all" draw (bar 26). Sign-off could not decide its survivors at the top's size; each of the six changes no port value in the functional mode by reasoning, and the two that the mend brought in are proved by `make check-mutant-proofs` (runs/koshi_ard_mutants.rst, signoff/pending).
 - The top's revision: its base's mutants item, and the walk's revision, which its levels check reads (signoff/pending). Its first round keeps the wires of the untouched nets at the partitions' pins, since full reroutes left a spacing marker at a lane's output pins (runs/revision.rst).
+- The walk's revision: its clock root, which it freezes, stays over 110 ps (130.4 ps); its data pins are met. Its setup at SS, TT and FF and its hold at SS and TT are 0.3 to 2.6 ps lower than on the revision before the second round's change (runs/revision.rst).
+- The walk's `clk_core` port net exceeds 110 ps (130.1 ps at SS), which sign-off holds to the data limit in the base; the top has no clock net over 110 ps on its base layout (`scripts/revision_estimate.sh`, runs/koshi_ard_port_clock.rst). The revision freezes the tree, so the walk's net must be mended in the base (signoff/pending); a buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to survive DRT-1231 first.
 - The walk's port buffers stand away from their pins, and the walk's base ECO names its cells (runs/ard_walk_route.rst).
 - The hand-off views of the base levels were written by `make handoff-koshi_ard handoff-koshi_ard_rev` at 4f41d55, and those of the revisions again by `make handoff-ard_walk_rev handoff-koshi_ard_rev` at 2455914, from the databases that these figures come from; no other tool has read them.
 - Release 1.0: a whole `make signoff RELEASE=1` from a clean checkout, once the open items above are closed.
