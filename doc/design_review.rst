@@ -136,8 +136,8 @@ These came from reading the signed-off design of the first full pass (run J afte
    * - C5
      - Two clock nets exceed the 110 ps clock transition on the signed-off databases, the walk's clk_core port net (130.1 ps) and the top's trunk ``clknet_3_3_0_clk_core_regs`` (112.0 ps). Sign-off holds them to the data limit, since the timer does not take their pins for clock pins.
      - medium
-     - Not fixed yet: a root buffer at the walk's clock pin and a split of the top's trunk. Listed in signoff/pending.
-     - ``scripts/revision_estimate.sh`` (runs/revision_estimate.rst)
+     - The top's trunk is no longer over 110 ps on its base layout with the ECO of e2b9d97. A BUFx6f at the walk's clock pin, put in by the walk's base ECO at 2a79bd1, brought the walk's root input to 61.0 ps at SS in the sixth clean run, but the top built on that walk missed three sign-off items, so the flow keeps the walk without it and its net stays a known issue in the README.
+     - ``scripts/revision_estimate.sh`` (runs/revision_estimate.rst, runs/koshi_ard_port_clock.rst); runs/ard_walk_route.rst, "The clock port (trial at 2a79bd1, not in the flow)"
    * - C6
      - A fresh top (run K) missed functional-mode setup by 27.8 ps at SS into ``scan_out[3]``. The last flop of that chain stood 128.7 ps ahead of the port registers' mean, and the ECO's hold step delayed its clock by three BUFx4 to meet the port skew, which used up the path's setup margin. ``scan_out`` is read only in shift mode.
      - low

@@ -252,7 +252,7 @@ Open items
 ----------
 
 - The partitions' base is signed off. The top's base at b31c1a5 passes every sign-off check but one, which stays open: its mutants check catches 24 of 30 with six survivors that change no port value in the functional mode. The hold and transition revision is not signed off: its lane passes sign-off, its walk leaves only its frozen clock root over 110 ps, and its top meets setup, hold and transition and is open on the base's mutants item and on the walk's revision (runs/revision.rst). Release 1.0 has not been made.
-- The walk's ``clk_core`` port net exceeds the 110 ps clock transition at SS (130.1 ps). Sign-off holds it to the 150 ps data limit in the base, because the timer does not take its pins for clock pins. The top has no clock net over 110 ps in its base layout.
+- The walk's ``clk_core`` port net exceeds the 110 ps clock transition at SS (130.1 ps at ``clkbuf_0_clk_core/A``). Sign-off holds it to the 150 ps data limit in the base, because the timer does not take its pins for clock pins. The top has no clock net over 110 ps in its base layout. A buffer at the walk's clock pin meets the limit but is not in the flow yet (README, "Known issues").
 - The walk's port buffers stand up to 64 um from their pins. A placement step that puts them at their pins was tried and is not in the flow yet.
 - The memories are the kit's fakeram and fakeregfile macros. Their Liberty is typical only and carries a 10% derate in every timing, so figures that rest on them are estimates. The kit gives them no layout, so their cells in the GDS are empty.
 - ``make handoff-ard_lane handoff-ard_walk handoff-ard_lane_rev handoff-ard_walk_rev`` and ``make handoff-koshi_ard`` wrote every view of the base levels and of the revised partitions from the fourth clean run's databases, in that run's clone at 3802720 (runs/make_signoff.rst). The partitions' databases now repeat that run. ``make handoff-koshi_ard handoff-koshi_ard_rev`` at 4f41d55 then wrote every view of the partitions and the top with the ECO of e2b9d97 from the databases of runs/koshi_ard_port_clock.rst, and ``make handoff-ard_walk_rev handoff-koshi_ard_rev`` at 2455914 wrote the views of the three revisions from the databases of runs/revision.rst ("Wires split along their length, read on the extraction"), and no view has yet been read by a tool other than the one that wrote it.

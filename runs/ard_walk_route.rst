@@ -105,27 +105,26 @@ It took 42 minutes and wrote the walk's row of runs/signoff.csv.
 
 The routed abstract and timing views in build/ard_walk/routed were not written again from the ECO database, so the top still reads the walk from before the ECO until they are, and the top's flat timing was not rerun. The picture is of the routed database before the ECO, which differs only in 27 cells and the wires around them.
 
-The clock port
-~~~~~~~~~~~~~~
+The clock port (trial at 2a79bd1, not in the flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree builder puts the walk's two root buffers, ``clkbuf_0_clk_core`` and ``delaybuf_0_clk_core`` (BUFx24), about 80 um from the ``clk_core`` pin on the west edge. Without a buffer at the pin, the port's own net carries that wire and both inputs behind the BUFx2 that the SDC gives every input, and the walk's database after the ECO without the buffer had three pins over the SDC's 110 ps on clock paths (``set_max_transition -clock_path 110``) at SS: ``clkbuf_0_clk_core/A`` at 130.1 ps (``scripts/revision_estimate.sh`` on the fifth clean run's database, runs/revision_estimate.rst), and on a clean build of 04dc7b3 ``clkbuf_0_clk_core/A`` at 130.1 ps, ``delaybuf_0_clk_core/A`` at 124.9 ps and the port itself. Sign-off's electrical check holds these pins to the 150 ps data limit, because the timer does not take them for clock pins, so it passes them.
+The tree builder puts the walk's two root buffers, ``clkbuf_0_clk_core`` and ``delaybuf_0_clk_core`` (BUFx24), about 80 um from the ``clk_core`` pin on the west edge. The port's own net carries that wire and both inputs behind the BUFx2 that the SDC gives every input, and the walk's signed-off database has three pins over the SDC's 110 ps on clock paths (``set_max_transition -clock_path 110``) at SS: ``clkbuf_0_clk_core/A`` at 130.1 ps (``scripts/revision_estimate.sh`` on the fifth clean run's database, runs/revision_estimate.rst), and on a clean build of 04dc7b3 ``clkbuf_0_clk_core/A`` at 130.1 ps and ``delaybuf_0_clk_core/A`` at 124.9 ps the worst two. Sign-off's electrical check holds these pins to the 150 ps data limit, because the timer does not take them for clock pins, so it passes them. The README lists the miss under "Known issues".
 
-The ECO now puts a BUFx6f at the pin (``eco_clock_ports`` in flow/scripts/ard_walk_eco_targets.tcl, the clock port step of flow/scripts/eco.tcl). It drives both roots, its output net carries signal type CLOCK, and the revision freezes it with the rest of the tree. The port's driving cell then sees the buffer's 1.1 fF input and a stub. The other edits of the ECO are unchanged. Where the ECO's detailed route stops on a pin without an access point (DRT-1231), the ECO removes every signal wire but the clock nets' and routes every signal net again on the global route's guides; the sixth clean run did not need that. From build/ard_walk/eco/logs/eco.log of that run::
+At 2a79bd1 the walk's base ECO put a BUFx6f at the pin (``eco_clock_ports`` in flow/scripts/ard_walk_eco_targets.tcl and a clock port step in flow/scripts/eco.tcl). It drove both roots, its output net carried signal type CLOCK, and the revision froze it with the rest of the tree. The port's driving cell then saw the buffer's 1.1 fF input and a stub. The other edits of the ECO were unchanged. That ECO also caught a stop on a pin without an access point (DRT-1231) and then removed every signal wire but the clock nets' and routed every signal net again on the global route's guides; the run did not need it. The sixth clean run (runs/make_signoff.rst) built the walk with it. From build/ard_walk/eco/logs/eco.log of that run::
 
     [INFO FLW-0979] ECO: clock port clk_core buffered by BUFx6f_ASAP7_75t_R clkbuf_port_clk_core15284 at (0.04, 78.73) for 2 loads.
-    [INFO DPL-0005] Max displacement: +/- 500 sites horizontally, +/- 100 rows vertically.
     max displacement            3.6 u
     [INFO FLW-0970] ECO: 28 new, resized or moved cells, 55 nets to route again.
     [INFO DRT-0199]   Number of violations = 0.
 
-Slews are read with sign-off's SS extraction and database (build/signoff/ard_walk) and the functional SDC, in an OpenROAD session of their own; ``scripts/revision_estimate.sh ard_walk`` on the ECO's database finds no clock net over 110 ps at SS, TT or FF in either mode. Sign-off figures are from its report.json.
+Slews were read with sign-off's SS extraction and database of that run (build/signoff/ard_walk) and the functional SDC, in an OpenROAD session of their own; ``scripts/revision_estimate.sh ard_walk`` on the ECO's database found no clock net over 110 ps at SS, TT or FF in either mode. Sign-off figures are from its report.json, insertion from ``scripts/measure_level.sh``.
 
 .. list-table:: The walk's clock port
    :header-rows: 1
 
    * - figure
-     - ECO without the buffer (fifth clean run)
-     - ECO with the buffer (sixth clean run, the walk's result)
+     - ECO without the buffer (fifth clean run, the flow's walk)
+     - ECO with the buffer (sixth clean run, 2a79bd1)
    * - clock-path pins over 110 ps at SS
      - 3
      - 0
@@ -141,6 +140,9 @@ Slews are read with sign-off's SS extraction and database (build/signoff/ard_wal
    * - worst pin on a clock net at SS (ps)
      - 130.1
      - 98.2 (``clkbuf_leaf_7_clk_core_regs/A``)
+   * - port register insertion, mean at SS / FF (ps)
+     - 393 / 218
+     - 366 / 211
    * - sign-off setup WNS, func SS / TT / FF (ps)
      - +165.24 / +329.74 / +378.90
      - +172.95 / +332.54 / +381.84
@@ -153,8 +155,11 @@ Slews are read with sign-off's SS extraction and database (build/signoff/ard_wal
    * - power at TT (mW)
      - 29.48
      - 29.48
+   * - sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 27 passed (lock not applicable outside the project's folder)
 
-``make signoff`` ran sign-off on the result: ``SIGNOFF PASS ard_walk: 27 passed``, with lock not applicable, because the run's clone lay outside the project's folder. The picture is ``make ard_walk-eco-image``, with the clock port's two nets in a second colour:
+The buffer took 27 ps off the mean insertion at SS, since the roots' BUFx24 switch faster on a 61 ps input than on a 130 ps one. The top built on this walk's views missed three sign-off items, and its revision stopped on a script error (runs/make_signoff.rst, "Sixth clean run, with the walk's clock port buffered (trial)"), so the flow keeps the walk without the buffer, and eco.tcl and the walk's ECO targets are those of 04dc7b3 again. The picture is ``make ard_walk-eco-image`` on the sixth clean run's walk, with the clock port's two nets in a second colour:
 
 .. image:: ard_walk_routed_eco.png
 

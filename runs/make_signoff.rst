@@ -317,7 +317,7 @@ The lane and the walk came out with DEF files identical to those of the first cl
 Third clean run, at cdbdb4b
 ---------------------------
 
-A third ``make signoff`` ran in a fresh clone at cdbdb4b with an empty build folder, from 10:19 UTC on 2026-12-24. cdbdb4b puts a BUFx6f at the walk's clock port after the tree (``CLOCK_PORT_BUFFER`` in flow/scripts/post_cts.tcl), to take the walk's root below the 110 ps clock transition (clock_net_slew in signoff/pending). Two trials of the revision ran beside it at nice 19 in other clones.
+A third ``make signoff`` ran in a fresh clone at cdbdb4b with an empty build folder, from 10:19 UTC on 2026-12-24. cdbdb4b puts a BUFx6f at the walk's clock port after the tree (``CLOCK_PORT_BUFFER`` in flow/scripts/post_cts.tcl), to take the walk's root below the 110 ps clock transition (README, "Known issues"). Two trials of the revision ran beside it at nice 19 in other clones.
 
 .. list-table:: Phases (build/stage_times.tsv of the run, minutes from its start)
    :header-rows: 1
@@ -541,11 +541,99 @@ The own checks passed on the run's databases (``make -j4 checks check-flat-timin
 - FLAT PASS on the base and on the revision;
 - the two mutant proofs passed. The harness's deliberately free ``test_mode`` variant failed, as the script expects, and is not counted.
 
+Sixth clean run, with the walk's clock port buffered (trial)
+------------------------------------------------------------
+
+A sixth ``make signoff`` ran in a fresh clone with an empty build folder, from 15:16 UTC on 2026-12-26, to build every level on a walk whose base ECO puts a BUFx6f at its ``clk_core`` pin (runs/ard_walk_route.rst, "The clock port (trial at 2a79bd1, not in the flow)"). It started at 04dc7b3, and the clone was fast-forwarded while the partitions were placed and routed, before any stage read a changed file: to 90e2afe, whose walk ECO stopped on its own check (``FLW-0978``: ``insert_buffer`` appends a number to the name that it is given), then to 2a79bd1, which finds the buffer as the driver of its first load. A second ``make -j8 -k signed-ard_walk signed-koshi_ard signed-rev-ard_walk signed-rev-koshi_ard`` then took the walk on from its ECO, and the first make was stopped once the lane's revision had signed off. The walk's revision signed off with b72afb6's pending list, which had dropped the walk's revision's rows. Every other stage read the files of 2a79bd1. The clone lay outside the project's folder, so sign-off's lock comparison counts as not applicable.
+
+.. list-table:: Phases (build/stage_times.tsv of the run, minutes from its start)
+   :header-rows: 1
+
+   * - phase
+     - start
+     - end
+     - status
+   * - syntheses, side by side
+     - 0.0
+     - 1.2
+     - ok
+   * - ard_lane placement, tree to GDS, abstract
+     - 1.1
+     - 25.1
+     - ok
+   * - ard_lane sign-off
+     - 25.1
+     - 35.8
+     - SIGNOFF PASS, 27 passed
+   * - ard_lane revision and its sign-off
+     - 25.1
+     - 59.7
+     - SIGNOFF PASS, 28 passed
+   * - ard_walk placement, tree to GDS
+     - 1.2
+     - 43.1
+     - ok
+   * - ard_walk ECO, first try (90e2afe)
+     - 43.1
+     - 43.9
+     - failed: FLW-0978
+   * - ard_walk ECO (2a79bd1), final report and abstract
+     - 52.0
+     - 69.8
+     - ok
+   * - ard_walk sign-off
+     - 69.8
+     - 96.8
+     - SIGNOFF PASS, 27 passed
+   * - ard_walk revision and its sign-off
+     - 69.8
+     - 182.3
+     - SIGNOFF PASS, 28 passed
+   * - koshi_ard placement
+     - 69.8
+     - 78.9
+     - ok
+   * - koshi_ard tree to GDS
+     - 78.9
+     - 132.5
+     - ok
+   * - koshi_ard ECO: clock, hold and setup steps
+     - 132.5
+     - 224.3
+     - ok
+   * - koshi_ard revision, first round
+     - 224.3
+     - 229.6
+     - failed: script error
+   * - koshi_ard sign-off
+     - 224.3
+     - 252.7
+     - SIGNOFF FAIL, 24 passed: slack, clocks and electrical fail, mutants open
+   * - own checks by hand: four-state, mutant proofs, scan shift and measures of the lane and the walk, base and revision (``make -j2``)
+     - 164
+     - 173
+     - all passed
+
+The walk's clock root met the 110 ps clock transition, and the walk and its revision passed sign-off (runs/ard_walk_route.rst, runs/revision.rst). The buffer took 27 ps off the walk's insertion at SS, so the top's tree and ECO met different views of the walk, and the top came out different from the fifth clean run's. Its ECO read ``clk_reg`` 176.2 ps early at SS and 111.2 ps early at FF at the port registers before its hold step (132.8 and 89.9 ps in the fifth run). Its sign-off failed three checks::
+
+    FAIL  electrical   11 of 13 items passed, 140 s
+            fail slew/func/SS: 1 pins over; worst u_dealer.capture_data[30]$_SDFF_PN0_/D 0.1597 ns (at most 0.15)
+            fail slew/shift/SS: 1 pins over; worst u_dealer.capture_data[30]$_SDFF_PN0_/D 0.1597 ns (at most 0.15)
+    FAIL  slack        38 of 39 items passed, 154 s
+            fail hold/func/FF: -0.000581 ns (at least 0), s_axil_wdata[29] to u_register_file.write_data[29]$_SDFF_PN0_/D; 2 of 14658 endpoints miss, by 0.000759 ns in all
+    FAIL  clocks       11 of 13 items passed, 472 s
+            fail slew/func/TT: 72.312 ps (at most 60), u_merge.g_lane[3].u_buffer.entries[6][2]$_DFFE_PP_/CLK; 1 of 7027 pins over
+            fail slew/shift/TT: 72.312 ps (at most 60), u_merge.g_lane[3].u_buffer.entries[6][2]$_DFFE_PP_/CLK; 1 of 7027 pins over
+
+Sign-off's other figures of the top: setup +51.18 / +182.15 / +253.48 ps at SS / TT / FF and hold +7.48 / +0.80 / -0.58 ps in the functional mode, hold +22.68 / +14.31 / +4.83 ps in shift, IR drop 1.80%, 41,322 cells, power 134.25 mW at TT. Its verdict: ``SIGNOFF FAIL koshi_ard (not signed off): 24 passed; failed: slack, clocks, electrical; open: mutants``.
+
+The top's revision stopped in its first round's hold step, after ``FLW-0813`` at ``u_register_file.write_data[4]``, with ``Error: revision_eco.tcl, 1097 domain error: argument not in valid range``, which Tcl gives for a result that is not a number. Neither was traced or mended here: the top's ECO steps take 92 minutes and its revision about 70, which left no room for another whole run in this session. The flow therefore keeps the walk without the buffer (eco.tcl and flow/scripts/ard_walk_eco_targets.tcl as at 04dc7b3), whose databases the fifth clean run made and whose figures runs/signoff.csv keeps; this run's sign-off records were not committed. The walk's clock port net stays a known issue in the README, and closing the top on a buffered walk is open.
+
 Open
 ----
 
-- No ``make signoff RELEASE=1`` has run. The revision is not signed off: the walk's revision is open on its clock root, and the top's on 6 pins over 110 ps, on mutants and on the walk's revision (signoff/pending).
+- No ``make signoff RELEASE=1`` has run. The revision is not signed off: the walk's revision is open on its clock root, and the top's on mutants and on the walk's revision (signoff/pending).
 - The top's mutants check catches 24 of 30 and leaves six survivors undecided. This is a 'tool:' row, and signoff 1.6d gave the same result in the fifth clean run.
 - The walk's port buffers still stand away from their pins, and the walk's ECO names its cells (runs/ard_walk_route.rst).
-- The walk's clock port net is over 110 ps, and sign-off holds it to the data limit (signoff/pending, clock_net_slew). A buffer at the walk's clock port (cdbdb4b) would need the walk's base ECO to route every signal net again when it meets DRT-1231, as the revision's ECO does.
+- The walk's clock port net is over 110 ps, and sign-off holds it to the data limit (README, "Known issues"). A buffer at the walk's clock port in its base ECO (2a79bd1) meets the limit and routed clean in the sixth clean run, but the top built on that walk missed sign-off and its revision stopped, so the flow does not keep it yet.
 - Why the top's build differed from run K's was not traced. The first and the fourth clean runs built the same top.

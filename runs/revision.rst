@@ -86,7 +86,7 @@ Three causes were read off the result, with the flow's extraction, which gives t
 
 - The ECO's split buffer carries every load of the net that it splits. On the walk one BUFx6f split was left driving 57 loads, which reach 145.4 ps. The worst 58 pins are on that net.
 - Five of the walk's input ports (``feat_data[301]`` at 131.5 ps, ``feat_data[123]``, ``beat_header[30]``, ``feat_data[32]``, ``feat_data[109]``) are driven by the budget's BUFx2 outside the walk, and their input buffers stand 50 to 64 um from the pins. The ECO has no driver to size and no load to split there. A buffer at the pin would serve, and the base's port buffers at their pins (runs/ard_walk_route.rst) would remove the cause.
-- The clock root, which the revision freezes: ``clk_core`` at 122.5 ps and ``clkbuf_0_clk_core/A`` at 128.7 ps (signoff/pending, clock_net_slew).
+- The clock root, which the revision freezes: ``clk_core`` at 122.5 ps and ``clkbuf_0_clk_core/A`` at 128.7 ps (README, "Known issues").
 
 The rest are nets that the router lengthened after the ECO had timed them on their old wires. This is the first of the attempts at the walk's transition target, and it stands in signoff/pending.
 
@@ -216,7 +216,7 @@ Trials before the results below, each fixed before the next:
 
 The lane's revised layout is runs/ard_lane_rev_routed.png, the routing picture of the flow's final report (final_routing.webp.png, written by the stock final report of OpenROAD-flow-scripts) copied as it is. The lane's revision passes every check, as in the first run, now with more hold margin at FF (+5.36 ps against +3.83 ps) and a smaller hold-buffer share (3.37% against 3.63%), for 11 ps of setup at SS (+23.54 ps against +29.83 ps): the 73 buffers on early paths that became HB2xp67 are slower at SS too.
 
-The walk's data transition went from 216 pins over 110 ps to three, and the rest of its sign-off passes. The three data pins are nets that the second round split or that its reroute of every signal net moved. ``eco_revision_split15983`` took one of the two loads of a net at 102.1 ps whose driver could not be sized, and its input still read 116.5 ps once routed: a split half-way along a weak driver's wire is not enough, and a buffer beside the driver would be. The clock root stays over 110 ps: the port net carries 10.7 fF of wire from the pin to the root buffers, driven by the budget's BUFx2, and the revision freezes the tree, so only the base can mend it (clock_net_slew). This is the second attempt at the walk's transition target.
+The walk's data transition went from 216 pins over 110 ps to three, and the rest of its sign-off passes. The three data pins are nets that the second round split or that its reroute of every signal net moved. ``eco_revision_split15983`` took one of the two loads of a net at 102.1 ps whose driver could not be sized, and its input still read 116.5 ps once routed: a split half-way along a weak driver's wire is not enough, and a buffer beside the driver would be. The clock root stays over 110 ps: the port net carries 10.7 fF of wire from the pin to the root buffers, driven by the budget's BUFx2, and the revision freezes the tree, so only the base can mend it (README, "Known issues"). This is the second attempt at the walk's transition target.
 
 The top's second attempt
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -273,7 +273,7 @@ ard_walk_rev
     OPEN  electrical   11 of 13 items passed, 278 s
             fail slew/func/SS: 3 pins over; worst clkbuf_0_clk_core/A 0.1274 ns (at most 0.11), delaybuf_0_clk_core/A 0.1225 ns (at most 0.11)
 
-The three pins are the clock root that the revision freezes (``clkbuf_0_clk_core/A``, ``delaybuf_0_clk_core/A`` and the port ``clk_core``), in both modes; no data pin is over 110 ps, against three at 116.0 to 117.0 ps on the second attempt. From sign-off's report.json (``scripts/signoff_summary.py``): setup +163.03 / +329.63 / +378.63 ps at SS / TT / FF and +4,075.89 ps in shift at SS; hold +15.49 / +14.51 / +5.93 ps in both modes with 10 ps of uncertainty; static IR drop 0.33%; 33,505 cells. Its layout picture was replaced by the fourth clean run's (below). The clock root is the base's (clock_net_slew).
+The three pins are the clock root that the revision freezes (``clkbuf_0_clk_core/A``, ``delaybuf_0_clk_core/A`` and the port ``clk_core``), in both modes; no data pin is over 110 ps, against three at 116.0 to 117.0 ps on the second attempt. From sign-off's report.json (``scripts/signoff_summary.py``): setup +163.03 / +329.63 / +378.63 ps at SS / TT / FF and +4,075.89 ps in shift at SS; hold +15.49 / +14.51 / +5.93 ps in both modes with 10 ps of uncertainty; static IR drop 0.33%; 33,505 cells. Its layout picture was replaced by the fourth clean run's (below). The clock root is the base's (README, "Known issues").
 
 koshi_ard_rev
 ^^^^^^^^^^^^^
@@ -312,7 +312,7 @@ Open
 ----
 
 - The top's revision has no database from a ``make signoff``: in the fourth clean run its first round stopped on one M2 spacing marker beside ``u_lane3``, and on the second and third attempts its second round stopped beside the same edge. It stands on the third attempt's first-round database (hold -8.60 ps at FF on 16 endpoints, 22 data pins over 110 ps, hold buffers 7.98%). The third retry with routing obstructions outside the partitions' edges cleared the first round's marker in a trial with new global-route guides, but not as scripted, on the old guides.
-- The walk's clock root (clock_net_slew) and the top's hold-buffer share are the base's: the revision freezes the tree, and the base's 7.79% leaves it 0.21 points. Both are to be mended in the base: a root buffer at the walk's clock pin (tried in cdbdb4b; the walk's base ECO then stopped on DRT-1231, runs/make_signoff.rst), and the top's hold repair with the library's hold buffers (HB1xp67 to HB4xp67 give 1.2 to 2.6 times a BUFx2's delay at 0.8 to 1.4 times its area).
+- The walk's clock root (README, "Known issues") and the top's hold-buffer share are the base's: the revision freezes the tree, and the base's 7.79% leaves it 0.21 points. Both are to be mended in the base: a root buffer at the walk's clock pin (tried in cdbdb4b; the walk's base ECO then stopped on DRT-1231, runs/make_signoff.rst), and the top's hold repair with the library's hold buffers (HB1xp67 to HB4xp67 give 1.2 to 2.6 times a BUFx2's delay at 0.8 to 1.4 times its area).
 - The top's revised hand-off views have not been written.
 
 On the mended base
@@ -496,10 +496,10 @@ The layouts: runs/koshi_ard_rev_routed_wire.png and runs/ard_walk_rev_routed_wir
 
 .. image:: koshi_ard_rev_routed_wire.png
 
-Sixth clean run: the walk's clock port buffered in the base
------------------------------------------------------------
+Sixth clean run: the walk's clock port buffered in the base (trial)
+-------------------------------------------------------------------
 
-The sixth clean run of ``make signoff`` (runs/make_signoff.rst) built the walk with a BUFx6f at its ``clk_core`` pin, put in by the walk's base ECO (runs/ard_walk_route.rst, "The clock port"). The revision freezes that buffer and its net with the rest of the tree (``FLW-0802``: 187 clock nets and 186 clock cells dont_touch). Both rounds ran with the revision scripts of 2455914 in ``make``, on 8 threads, in 84 minutes with its abstract:
+The sixth clean run of ``make signoff`` (runs/make_signoff.rst) built the walk with a BUFx6f at its ``clk_core`` pin, put in by the walk's base ECO at 2a79bd1 (runs/ard_walk_route.rst, "The clock port (trial at 2a79bd1, not in the flow)"), which the flow does not keep. The revision freezes that buffer and its net with the rest of the tree (``FLW-0802``: 187 clock nets and 186 clock cells dont_touch). Both rounds ran with the revision scripts of 2455914 in ``make``, on 8 threads, in 84 minutes with its abstract:
 
 - Round 1 put in 713 cells and resized 603 (4.01% of the 32,794 base cells) and moved 193 (0.59%).
 - Round 2 read 94 data nets over 100 ps, put in 66 cells and resized 29, routed every signal net again, and its routed extraction read no data net over 110 ps at either corner, so no repair pass ran (``FLW-0827``).
@@ -535,4 +535,4 @@ The sixth clean run of ``make signoff`` (runs/make_signoff.rst) built the walk w
      - 0.32%
      - 0.33%
 
-The walk's revision now passes sign-off, so ``ard_walk_rev:electrical`` is gone from signoff/pending, and with it the top's revision's ``levels`` row.
+On that walk the revision passes sign-off. The flow keeps the walk without the buffer, since the top built on it missed sign-off (runs/make_signoff.rst, "Sixth clean run, with the walk's clock port buffered (trial)"), so ``ard_walk_rev:electrical`` and the top's revision's ``levels`` row stay in signoff/pending. The top's revision in the same run stopped in its first round on a script error, and has no database from that run.

@@ -491,3 +491,30 @@ The top's runs after placement start from the placement of the run in koshi_ard_
      - 0 (router, second try); sign-off drc and lvs pass
      - 6,027.4
      - revision.rst ("On the base with the ECO of e2b9d97")
+   * - ard_walk, sixth clean run (trial at 2a79bd1)
+     - the fifth clean run's walk with a BUFx6f at its clk_core pin, put in by the base ECO: clock root input 61.0 ps at SS (130.1 without it), no clock-path pin over 110 ps; SIGNOFF PASS, 27 passed; not kept in the flow, since the top built on it missed sign-off
+     - +173.0
+     - 0
+     - +4.54
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 4,112.1
+     - ard_walk_route.rst ("The clock port (trial at 2a79bd1, not in the flow)")
+   * - ard_walk revision 6
+     - both rounds on the walk above (scripts of 2455914): 1,405 cells edited (4.28%), 203 moved (0.62%); SIGNOFF PASS, 28 passed, no pin over 110 ps (worst 104.2 ps at SS); hold buffers 2.53%
+     - +174.1
+     - 0
+     - +6.33 (10 ps uncertainty)
+     - 0
+     - 0 (router); sign-off drc and lvs pass
+     - 4,247.5
+     - revision.rst ("Sixth clean run: the walk's clock port buffered in the base (trial)")
+   * - koshi_ard N, sixth clean run
+     - the top from synthesis on the views of the walk above, with its three-step ECO; SIGNOFF FAIL: electrical (one data pin at 159.7 ps), slack (hold -0.58 ps at FF on two register-file inputs), clocks (72.3 ps at TT at one flop); mutants open; its revision's first round stopped on a script error (NaN in revision_eco.tcl); not kept
+     - +51.2
+     - 0
+     - -0.58
+     - 0
+     - 0 (router)
+     - 5,986.2
+     - make_signoff.rst ("Sixth clean run, with the walk's clock port buffered (trial)")

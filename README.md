@@ -16,7 +16,7 @@ The base figures below and the lane's revision figures were made again, to the l
 |---|---|---|---|
 | setup at 900 MHz, 33 ps uncertainty | WNS at least 0 at SS, both modes | lane +34.9, walk +165.2, top +25.4 ps | lane +23.5, walk +159.5, top +35.4 ps |
 | hold | WNS at least 0 at SS and FF, both modes; 5 ps uncertainty in the base, 10 ps in the revision | lane +7.25, walk +4.54, top +2.20 ps (FF) | lane +5.36, walk +6.20, top +5.96 ps (FF) |
-| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); the walk's clock port net, over 110 ps, is held to the data limit (signoff/pending) | lane met (worst 97.5 ps); walk 3 pins over, all on the frozen clock root, up to 130.4 ps, no data pin; top met (worst 108.6 ps) |
+| max transition | 150 ps data in the base, 110 ps in the revision; 110 ps clock | met at every level (sign-off electrical); the walk's clock port net, over 110 ps, is held to the data limit (Known issues) | lane met (worst 97.5 ps); walk 3 pins over, all on the frozen clock root, up to 130.4 ps, no data pin; top met (worst 108.6 ps) |
 | static IR drop | 3% a rail: 2% top, 1% each partition | lane 0.51%, walk 0.32%, top 1.80% | lane 0.51%, walk 0.32%, top 1.80% |
 | revision edits | at most 5% of cells added or resized, 1% moved, clock tree frozen | | lane 2.73% / 0.38%, walk 4.39% / 0.63%, top 3.47% / 0.57%; clock trees unchanged |
 | SLVT share | at most 35% of cells | lane 16.0%, walk 15.8%, top 7.6% | lane 15.8%, walk 15.5%, top 7.4% |
@@ -31,12 +31,17 @@ The base figures below and the lane's revision figures were made again, to the l
 | mutants | 26 of 30, and 14 of 20 in control | lane 90% / 95%, walk 90% / 85%, top 80% / 85%: missed, 6 survivors that change no port value in the functional mode (signoff/pending) | same RTL |
 | cells (estimate) | lane 22,000, walk 20,000, top 10,000, corrected in the plan's "Trial synthesis" | placed: lane 10,663, walk 32,793, top 40,465 (31,566 of its own, within sign-off's 56,570 for the planned 37,713) | lane 10,774, walk 33,564, top 41,216 |
 
+## Known issues
+
+Misses that sign-off passes, named by the check and item that they break:
+
+- `ard_walk:electrical:slew/func/SS` and `ard_walk:electrical:slew/shift/SS`: 3 pins over the SDC's 110 ps limit on clock paths at SS in both modes, all on the walk's `clk_core` port net, the worst `clkbuf_0_clk_core/A` at 130.1 ps and `delaybuf_0_clk_core/A` at 124.9 ps. Sign-off's electrical check passes them, because its timer does not take these pins for clock pins and holds them to the 150 ps data limit. The tree's two BUFx24 roots stand about 80 um from the pin, so the port's net carries that wire behind the BUFx2 driving cell of the SDC. A BUFx6f at the pin, put in by the walk's base ECO at 2a79bd1, meets the limit (61.0 ps at the root's input), and the walk and its revision then pass sign-off (runs/ard_walk_route.rst, "The clock port (trial at 2a79bd1, not in the flow)"). The top built on that walk in the same clean run missed three sign-off items, and the top's revision stopped on a script error (runs/make_signoff.rst, "Sixth clean run, with the walk's clock port buffered (trial)"), so the flow keeps the walk without the buffer until the top closes on it. The top has no clock net over 110 ps on its base layout (`scripts/revision_estimate.sh`, runs/koshi_ard_port_clock.rst).
+
 ## Open
 
 - The top's mutants check catches 24 of 30 in its "all" draw (bar 26). Sign-off could not decide its survivors at the top's size; each of the six changes no port value in the functional mode by reasoning, and the two that the mend brought in are proved by `make check-mutant-proofs` (runs/koshi_ard_mutants.rst, signoff/pending).
 - The top's revision: its base's mutants item, and the walk's revision, which its levels check reads (signoff/pending). Its first round keeps the wires of the untouched nets at the partitions' pins, since full reroutes left a spacing marker at a lane's output pins (runs/revision.rst).
 - The walk's revision: its clock root, which it freezes, stays over 110 ps (130.4 ps); its data pins are met. Its setup at SS, TT and FF and its hold at SS and TT are 0.3 to 2.6 ps lower than on the revision before the second round's change (runs/revision.rst).
-- The walk's `clk_core` port net exceeds 110 ps (130.1 ps at SS), which sign-off holds to the data limit in the base; the top has no clock net over 110 ps on its base layout (`scripts/revision_estimate.sh`, runs/koshi_ard_port_clock.rst). The revision freezes the tree, so the walk's net must be mended in the base (signoff/pending); a buffer at the walk's clock port (cdbdb4b) needs the walk's base ECO to survive DRT-1231 first.
 - The walk's port buffers stand away from their pins, and the walk's base ECO names its cells (runs/ard_walk_route.rst).
 - The hand-off views of the base levels were written by `make handoff-koshi_ard handoff-koshi_ard_rev` at 4f41d55, and those of the revisions again by `make handoff-ard_walk_rev handoff-koshi_ard_rev` at 2455914, from the databases that these figures come from; no other tool has read them.
 - Release 1.0: a whole `make signoff RELEASE=1` from a clean checkout, once the open items above are closed.
