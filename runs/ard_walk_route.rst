@@ -108,7 +108,7 @@ The routed abstract and timing views in build/ard_walk/routed were not written a
 The clock port (trial at 2a79bd1, not in the flow)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree builder puts the walk's two root buffers, ``clkbuf_0_clk_core`` and ``delaybuf_0_clk_core`` (BUFx24), about 80 um from the ``clk_core`` pin on the west edge. The port's own net carries that wire and both inputs behind the BUFx2 that the SDC gives every input, and the walk's signed-off database has three pins over the SDC's 110 ps on clock paths (``set_max_transition -clock_path 110``) at SS: ``clkbuf_0_clk_core/A`` at 130.1 ps (``scripts/revision_estimate.sh`` on the fifth clean run's database, runs/revision_estimate.rst), and on a clean build of 04dc7b3 ``clkbuf_0_clk_core/A`` at 130.1 ps and ``delaybuf_0_clk_core/A`` at 124.9 ps the worst two. Sign-off's electrical check holds these pins to the 150 ps data limit, because the timer does not take them for clock pins, so it passes them. The README lists the miss under "Known issues".
+The tree builder puts the walk's two root buffers, ``clkbuf_0_clk_core`` and ``delaybuf_0_clk_core`` (BUFx24), about 80 um from the ``clk_core`` pin on the west edge. The port's own net carries that wire and both inputs behind the BUFx2 that the SDC gives every input, and the walk's signed-off database has three pins over the SDC's 110 ps on clock paths (``set_max_transition -clock_path 110``) at SS: ``clkbuf_0_clk_core/A`` at 130.1 ps (``scripts/revision_estimate.sh`` on the fifth clean run's database, runs/revision_estimate.rst), and on a clean build of 04dc7b3 ``clkbuf_0_clk_core/A`` at 130.1 ps and ``delaybuf_0_clk_core/A`` at 124.9 ps the worst two. Read as below on the walk that the flow builds again at 3ff71e4, they are 130.1 and 124.9 ps, and the port itself 92.9 ps. Sign-off's electrical check holds these pins to the 150 ps data limit, because the timer does not take them for clock pins, so it passes them. The README lists the miss under "Known issues".
 
 At 2a79bd1 the walk's base ECO put a BUFx6f at the pin (``eco_clock_ports`` in flow/scripts/ard_walk_eco_targets.tcl and a clock port step in flow/scripts/eco.tcl). It drove both roots, its output net carried signal type CLOCK, and the revision froze it with the rest of the tree. The port's driving cell then saw the buffer's 1.1 fF input and a stub. The other edits of the ECO were unchanged. That ECO also caught a stop on a pin without an access point (DRT-1231) and then removed every signal wire but the clock nets' and routed every signal net again on the global route's guides; the run did not need it. The sixth clean run (runs/make_signoff.rst) built the walk with it. From build/ard_walk/eco/logs/eco.log of that run::
 
@@ -135,7 +135,7 @@ Slews were read with sign-off's SS extraction and database of that run (build/si
      - 124.9
      - 48.4
    * - ``clk_core`` port at SS (ps)
-     - over 110
+     - 92.9 (3ff71e4)
      - 16.4
    * - worst pin on a clock net at SS (ps)
      - 130.1

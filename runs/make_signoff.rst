@@ -629,6 +629,8 @@ Sign-off's other figures of the top: setup +51.18 / +182.15 / +253.48 ps at SS /
 
 The top's revision stopped in its first round's hold step, after ``FLW-0813`` at ``u_register_file.write_data[4]``, with ``Error: revision_eco.tcl, 1097 domain error: argument not in valid range``, which Tcl gives for a result that is not a number. Neither was traced or mended here: the top's ECO steps take 92 minutes and its revision about 70, which left no room for another whole run in this session. The flow therefore keeps the walk without the buffer (eco.tcl and flow/scripts/ard_walk_eco_targets.tcl as at 04dc7b3), whose databases the fifth clean run made and whose figures runs/signoff.csv keeps; this run's sign-off records were not committed. The walk's clock port net stays a known issue in the README, and closing the top on a buffered walk is open.
 
+In the same clone at 3ff71e4, ``make ard_walk-eco`` then ran the walk's ECO of 04dc7b3 again on the run's routed walk, and ``make signoff-ard_walk`` signed it off: detailed routing went from 143 violations to none in four passes, as in the walk's record (runs/ard_walk_route.rst), sign-off ended ``SIGNOFF PASS ard_walk: 27 passed`` with setup +165.24 ps at SS and hold +4.54 ps at FF, and its ``--record`` left runs/signoff.csv byte-identical to the committed one. Read on that sign-off's SS extraction, ``clkbuf_0_clk_core/A`` is at 130.1 ps, ``delaybuf_0_clk_core/A`` at 124.9 ps and the port at 92.9 ps.
+
 Open
 ----
 

@@ -35,7 +35,7 @@ The base figures below and the lane's revision figures were made again, to the l
 
 Misses that sign-off passes, named by the check and item that they break:
 
-- `ard_walk:electrical:slew/func/SS` and `ard_walk:electrical:slew/shift/SS`: 3 pins over the SDC's 110 ps limit on clock paths at SS in both modes, all on the walk's `clk_core` port net, the worst `clkbuf_0_clk_core/A` at 130.1 ps and `delaybuf_0_clk_core/A` at 124.9 ps. Sign-off's electrical check passes them, because its timer does not take these pins for clock pins and holds them to the 150 ps data limit. The tree's two BUFx24 roots stand about 80 um from the pin, so the port's net carries that wire behind the BUFx2 driving cell of the SDC. A BUFx6f at the pin, put in by the walk's base ECO at 2a79bd1, meets the limit (61.0 ps at the root's input), and the walk and its revision then pass sign-off (runs/ard_walk_route.rst, "The clock port (trial at 2a79bd1, not in the flow)"). The top built on that walk in the same clean run missed three sign-off items, and the top's revision stopped on a script error (runs/make_signoff.rst, "Sixth clean run, with the walk's clock port buffered (trial)"), so the flow keeps the walk without the buffer until the top closes on it. The top has no clock net over 110 ps on its base layout (`scripts/revision_estimate.sh`, runs/koshi_ard_port_clock.rst).
+- `ard_walk:electrical:slew/func/SS` and `ard_walk:electrical:slew/shift/SS`: 3 pins over the SDC's 110 ps limit on clock paths at SS in both modes, the worst two `clkbuf_0_clk_core/A` at 130.1 ps and `delaybuf_0_clk_core/A` at 124.9 ps, both loads of the walk's `clk_core` port net, which is at 92.9 ps at the port itself. Sign-off's electrical check passes them, because its timer does not take these pins for clock pins and holds them to the 150 ps data limit. The tree's two BUFx24 roots stand about 80 um from the pin, so the port's net carries that wire behind the BUFx2 driving cell of the SDC. A BUFx6f at the pin, put in by the walk's base ECO at 2a79bd1, meets the limit (61.0 ps at the root's input), and the walk and its revision then pass sign-off (runs/ard_walk_route.rst, "The clock port (trial at 2a79bd1, not in the flow)"). The top built on that walk in the same clean run missed three sign-off items, and the top's revision stopped on a script error (runs/make_signoff.rst, "Sixth clean run, with the walk's clock port buffered (trial)"), so the flow keeps the walk without the buffer until the top closes on it. The top has no clock net over 110 ps on its base layout (`scripts/revision_estimate.sh`, runs/koshi_ard_port_clock.rst).
 
 ## Open
 
